@@ -1,0 +1,81 @@
+..
+   ===========================================================================
+   design_review.rst : faults found in the plan and their cover
+   ===========================================================================
+
+==================================
+GDeflate Front End, Design Review
+==================================
+
+1. Result
+=========
+
+The plan was reviewed against the requirements by working concrete cases through
+it. Each fault below was shown by a failing case. The table gives the case, its
+severity, the fix now in the specification, and the test or run that covers it.
+Bench runs are named by their plusargs.
+
+.. table:: Review findings
+
+   =====  ========  ================================================  ================================================  ===========================================
+   No.    Severity  Failing case                                      Fix                                               Covered by
+   =====  ========  ================================================  ================================================  ===========================================
+   R1     serious   Both resets from a random state with no tile      Unit clock gates are held open while their        Bench ``test=resets``; gate-level runs from
+                    active: closed unit gates keep the synchronous    domain's synchronized reset is asserted; the      random starts (signoff gatesim)
+                    reset from the queue, slots and output            minimum reset length includes the gate
+                    registers, and ``m_sym_valid`` rises with
+                    random data after release
+   R2     serious   ``rst_cfg_n`` alone after a finished tile         Either reset clears both ends of the start        Bench ``test=resets``
+                    returns the start toggle to 0 while the core      handshake; each synchronized reset is retimed
+                    copy stays 1, so an unwritten tile starts;        into the other domain; a start during core
+                    ``rst_core_n`` alone repeats the last start       reset gets SLVERR
+   R3     serious   ``m_sym_ready`` registered at the pin: ready      The three ready inputs drive their output         Bench ``test=ready``; port budget of
+                    1, 1, 0, 1, 1 loses one group and repeats         registers' load enables directly; a registered    ``m_sym_ready`` in signoff timing
+                    another; ``bready`` and ``rready`` repeat a       copy of ``m_sym_ready`` feeds the credits
+                    response the same way
+   R4     serious   Issue waited for 32 words in the window, so it    Issue tests queue occupancy, counting the SRAM,   Bench ``test=workload`` figure;
+                    stopped far too often, and after the last beat    or the tile-end mark within it; zeros past the    ``test=errors`` (truncation, last tile
+                    of the last tile no group could issue             mark, truncation error if decoded                 with no beat after it)
+   R5     serious   Ready held low at tile end: the output gate       The output gate stays open, and ``idle`` low,     Bench ``test=ready``
+                    closes with ``m_sym_valid`` at 1 and the beat     until the output queue is empty and
+                    is taken every cycle; ``idle`` rises early        ``m_sym_valid`` is 0
+   R6     serious   End-of-block in lane 13 found at D1: lane 0 is    The header is read only after the end-of-block    Bench ``test=blocks``: end-of-block in
+                    still in D2, so a header read then parses the     group's D3 and the tail pass have written back    lanes 0, 7, 8, 15, 16, 23, 24 and 31
+                    old code and a lane 0 refill steals words         and the cancelled groups have drained
+   R7     serious   Two stacked queue SRAMs (93.6 um) do not fit      Both outlines are drawn from the start; the       Floorplan check script on both outlines
+                    under 0.93 H of a small frozen outline            queue SRAMs stack from the south edge only where
+                                                                      0.93 H allows, else sit side by side
+   R8     minor     The build SRAM north of a four-high slot column   Build and code-length SRAMs use an x range that   Floorplan check script: every macro below
+                    reaches above the strip line                      no slot column uses                               the strip line
+   R9     minor     ``SLOTS = 16`` gives a 2-cycle loop with D0       ``SLOTS`` is 4 or 8, checked at elaboration       Lint run with ``SLOTS = 16`` in CI
+                    reading before D3 writes
+   R10    minor     The decode-phase figure leaves out header,        The bench also prints                             Bench ``test=workload``
+                    build and copy time                               ``tile_symbols_per_cycle``; the overhead is
+                                                                      reported
+   R11    minor     One bubble in 80 cycles gives exactly 7.90, not   The goal allows one bubble in 80 cycles and no    None needed
+                    less                                              more
+   R12    serious   A lane decodes one symbol a pass, so the          One tail pass after end-of-block decodes every    Bench ``test=blocks``: owed distances at
+                    distance of a length is due in the lane's next    owed distance with the old tables before the      end-of-block; model self-check rebuilds the
+                    pass; with end-of-block in lane 5, lanes 0 to 4   next header                                       bytes of every good tile
+                    and lanes 6 to 31 still owe distances, and the
+                    next header would read them as a block type
+   R13    serious   Beats that arrive before a tile's start are       The input queue's gate opens while the stream     Bench ``test=control``: beats sent before
+                    handed over to a clock-gated queue and lost       input holds a beat; a beat is handed over only    START
+                                                                      in a cycle in which the queue is clocked
+   R14    serious   A legal block with no distance codes, or one      A distance code with no codes, or one code of     Bench ``test=blocks``: both kinds of block
+                    distance code of length 1, fails a plain          length 1, is legal; an unassigned code is an
+                    completeness check                                error only when a lane meets it
+   R15    serious   After an error nothing removes the rest of the    After the data's end or an error, the block       Bench ``test=errors``: every failing tile is
+                    failed tile, so the next tile starts inside it    discards beats through ``tlast`` before the       followed by a good one
+                                                                      marker and before another tile can start
+   R16    minor     The fakeram macros have no write mask, so a       Each code length's run of entries starts at a     Bench ``test=blocks`` and
+                    sorted list packed four entries a word needs      multiple of four; 512 entries hold the padded     ``test=workload``: every decoded symbol
+                    read-modify-write where runs share a word         lists                                             compared with the model
+   R17    minor     A stored block aligns to a byte of the original   ``LEN`` and ``NLEN`` follow ``BTYPE`` with no     Bench ``test=blocks``: stored blocks
+                    stream, which has no meaning once bits are        padding; the bytes go one to a lane per pass
+                    spread over lanes
+   R18    minor     Core events of one ``clk_core`` cycle are missed  Counters are kept in the core domain and read     Bench ``test=control``: counters against
+                    by a ``clk_cfg`` sampler every other cycle        as held values                                    the model's totals
+   R19    minor     A second ``START`` accepted before the core has   ``STATUS.busy`` includes a start still pending    Bench ``test=control``: ``START`` while busy
+                    acknowledged the first starts two tiles           in the handshake, and such a write gets SLVERR
+   =====  ========  ================================================  ================================================  ===========================================
