@@ -1,0 +1,106 @@
+# -----------------------------------------------------------------------------
+# gdeflate_frontend.func.sdc   functional mode constraints (ps, fF)
+# -----------------------------------------------------------------------------
+
+# Each mode has its own file; the flow reads this one. Before the clock tree
+# clock_tree_built is 0; the flow sets it to 1 and reads the file again.
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+# clk_cfg is synchronous 2:1 with clk_core, rising edges aligned at the ports,
+# so paths between them are timed as ordinary synchronous paths
+create_clock -name clk_core -period 1250 [get_ports clk_core]
+create_clock -name clk_cfg  -period 2500 [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Scan enable is held off; mode shift times it
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
+# Ports and derates
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAMs have a typical view only, so their own delays carry 10% in place
+# of the 5% above (the lib-cell derate is the more specific and wins)
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram7_*]
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# clk_core
+# =============================================================================
+
+set core_clock [at_mean_arrival clk_core]
+
+# Stream input, west
+set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay  {*}$core_clock -max 600 $stream_inputs
+set_input_delay  {*}$core_clock -min 0   $stream_inputs
+set_output_delay {*}$core_clock -max 600 [get_ports s_axis_tready]
+set_output_delay {*}$core_clock -min 0   [get_ports s_axis_tready]
+
+# Symbol output, east
+set symbol_outputs [get_ports {m_sym_valid[*] m_sym_lane[*] m_sym_symbol[*] m_sym_dist[*]
+                               m_sym_extra[*] m_sym_end[*] m_sym_error[*]}]
+set_input_delay  {*}$core_clock -max 450 [get_ports m_sym_ready]
+set_input_delay  {*}$core_clock -min 0   [get_ports m_sym_ready]
+set_output_delay {*}$core_clock -max 450 $symbol_outputs
+set_output_delay {*}$core_clock -min 0   $symbol_outputs
+
+# =============================================================================
+# clk_cfg
+# =============================================================================
+
+set cfg_clock [at_mean_arrival clk_cfg]
+
+# AXI4-Lite, interrupt and idle, north
+set cfg_inputs  [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
+                            s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set cfg_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
+                            s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq idle}]
+set_input_delay  {*}$cfg_clock -max 1100 $cfg_inputs
+set_input_delay  {*}$cfg_clock -min 0    $cfg_inputs
+set_output_delay {*}$cfg_clock -max 1100 $cfg_outputs
+set_output_delay {*}$cfg_clock -min 0    $cfg_outputs
+
+# =============================================================================
+# Resets and scan
+# =============================================================================
+
+# The resets are asynchronous at the pins and reach only the first stage of
+# their own reset synchronizer. The input delay names the clock; one period of
+# that clock then bounds the wire in place of the clock edge, and hold is not
+# checked because the synchronizer resolves any edge.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
+set_input_delay -clock clk_cfg 0 [get_ports rst_cfg_n]
+set_max_delay -ignore_clock_latency 2500 -from [get_ports rst_cfg_n]
+set_false_path -hold -from [get_ports rst_cfg_n]
+
+# Scan ports carry no data with scan_en at 0; they get half a core period so
+# that the SI paths that remain in this mode stay short. Mode shift holds them
+# to their own budget.
+set_input_delay  {*}$core_clock -max 625 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]

@@ -1,0 +1,118 @@
+# -----------------------------------------------------------------------------
+# open.tcl   OpenROAD session setup shared by every stage
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_BLOCK_DIR)/setup.tcl
+
+set outline  $::env(FLOW_OUTLINE)
+set out_dir  $::env(FLOW_OUT)
+set sdc_file [file normalize constraints/$design.func.sdc]
+file mkdir $out_dir/reports
+
+set_thread_count $::env(FLOW_THREADS)
+
+# =============================================================================
+# Views
+# =============================================================================
+
+proc read_physical {} {
+    global tech_lef cell_lefs macro_lefs
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+}
+
+# Standard cells first: their units (ps, fF) become the session's
+proc read_timing {} {
+    global corners
+    define_corners {*}[dict keys $corners]
+    dict for {corner tag} $corners {
+        foreach lib [corner_libs $tag] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc set_parasitic_model {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    # The platform's clock estimate is 51 ohm/um; the tree is routed on M5 and above
+    set_wire_rc -clock -layer M5
+}
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+# After the tree, port budgets count from the registers' mean clock arrival
+proc open_stage {name {tree_built 0}} {
+    global out_dir dont_use sdc_file
+    read_timing
+    read_db $out_dir/$name.odb
+    set ::clock_tree_built $tree_built
+    read_sdc $sdc_file
+    set_parasitic_model
+    set_dont_use $dont_use
+}
+
+proc save_stage {name} {
+    global out_dir
+    write_db $out_dir/$name.odb
+    write_sdc -no_timestamp $out_dir/$name.sdc
+}
+
+proc corner_slack {corner side} {
+    set scene [sta::find_scene $corner]
+    return [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+}
+
+proc corner_tns {corner side} {
+    set scene [sta::find_scene $corner]
+    return [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+}
+
+# Slow-corner setup and fast-corner hold, with the worst paths
+proc report_stage {name} {
+    global out_dir
+    set report $out_dir/reports/$name.timing.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
+    report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    set logic_cells [logic_cells]
+    set slvt [llength [lsearch -all $logic_cells *_ASAP7_75t_SL]]
+    set summary $out_dir/reports/$name.summary.rpt
+    set handle [open $summary w]
+    puts $handle "stage       $name"
+    puts $handle "setup_wns   [corner_slack slow max] ps (slow)"
+    puts $handle "setup_tns   [corner_tns slow max] ps (slow)"
+    puts $handle "hold_wns    [corner_slack fast min] ps (fast)"
+    puts $handle "hold_tns    [corner_tns fast min] ps (fast)"
+    puts $handle "cell_area   [format %.1f [stage_cell_area]] um2"
+    puts $handle "cells       [llength $logic_cells]"
+    puts $handle "slvt_share  [format %.1f [expr {100.0 * $slvt / max(1, [llength $logic_cells])}]] %"
+    close $handle
+    puts [exec cat $summary]
+}
+
+# Masters of the standard cells, taps and fill left out
+proc logic_cells {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE"} { lappend masters [$master getName] }
+    }
+    return $masters
+}
+
+# Standard-cell area, macros, taps and fill left out
+proc stage_cell_area {} {
+    set area 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [expr {double($area) / $dbu / $dbu}]
+}
