@@ -11,7 +11,7 @@ RTL_DIR  ?= rtl
 YOSYS    ?= yosys
 OPENROAD ?= openroad
 
-FLOW_ROOT  := build/flow
+FLOW_ROOT  ?= build/flow
 FLOW_OUT   := $(FLOW_ROOT)/$(OUTLINE)
 SYNTH_DIR  := $(FLOW_ROOT)/synth
 LIB_DIR    := $(FLOW_ROOT)/lib
@@ -32,6 +32,7 @@ export FLOW_OUT       := $(FLOW_OUT)
 export FLOW_BLOCK_DIR := $(BLOCK_DIR)
 export FLOW_SYNTH_DIR := $(SYNTH_DIR)
 export FLOW_RTL_FILES := $(RTL_FILES)
+export FLOW_LIB_DIR   := $(abspath $(LIB_DIR))
 
 .PHONY: synth floorplan place cts route check-floorplan clean-flow FORCE
 

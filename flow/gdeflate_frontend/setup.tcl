@@ -10,7 +10,7 @@ set lef_dir      $platform_dir/lef
 set lib_source   $platform_dir/lib/NLDM
 
 # Unzipped copies of the kit's Liberty, made by flow.mk for ABC
-set lib_dir      [file normalize build/flow/lib]
+set lib_dir      [file normalize $::env(FLOW_LIB_DIR)]
 
 # =============================================================================
 # Cells

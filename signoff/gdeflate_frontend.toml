@@ -1,0 +1,61 @@
+# ============================================================================
+# gdeflate_frontend.toml : sign-off configuration of the base outline
+# ============================================================================
+
+include = "signoff/gdeflate_frontend.limits.toml"
+design  = "design.json"
+
+# clk_cfg is clk_core divided by two at the source, with aligned rising edges
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/flow/base/1_synth.v"
+odb   = "build/flow/base/6_final.odb"
+gds   = "build/flow/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gdeflate_frontend.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gdeflate_frontend.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x21"
+model = ["macros/fakeram7_64x21.v"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+reason = "asynchronous reset pins, each synchronized by reset_sync in its own domain"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by the flow after placement"
