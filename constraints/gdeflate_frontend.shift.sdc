@@ -87,8 +87,11 @@ set_output_delay {*}$cfg_clock -min 0    $cfg_outputs
 # any edge
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_core_n]
+# No hold check on rst_core_n, because its synchronizer resolves any edge
 set_false_path -hold -from [get_ports rst_core_n]
 
 set_input_delay -clock clk_cfg 0 [get_ports rst_cfg_n]
+# Asynchronous rst_cfg_n is bounded to its synchronizer by one clk_cfg period
 set_max_delay -ignore_clock_latency 2500 -from [get_ports rst_cfg_n]
+# No hold check on rst_cfg_n, because its synchronizer resolves any edge
 set_false_path -hold -from [get_ports rst_cfg_n]

@@ -34,7 +34,7 @@ export FLOW_SYNTH_DIR := $(SYNTH_DIR)
 export FLOW_RTL_FILES := $(RTL_FILES)
 export FLOW_LIB_DIR   := $(abspath $(LIB_DIR))
 
-.PHONY: synth floorplan place cts route check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts route check-floorplan picture clean-flow FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -101,7 +101,7 @@ $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/2_floorplan.stamp $(LIB_STAMP)
 	$(call RUN_OPENROAD,$(FLOW_OUT)/logs/2_floorplan.log) flow/lib/floorplan.tcl
 
 $(FLOW_OUT)/3_place.stamp: $(FLOW_OUT)/2_floorplan.odb FORCE
-	$(call stamp,$@,$(FLOW_OUT)/2_floorplan.odb $(OPEN_SCRIPTS) flow/lib/place.tcl)
+	$(call stamp,$@,$(FLOW_OUT)/2_floorplan.odb $(OPEN_SCRIPTS) flow/lib/place.tcl flow/lib/scan.tcl)
 
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_place.stamp
 	$(call RUN_OPENROAD,$(FLOW_OUT)/logs/3_place.log) flow/lib/place.tcl
@@ -132,3 +132,14 @@ clean-flow:
 	rm -rf $(FLOW_OUT) $(SYNTH_DIR)
 
 FORCE:
+
+# =============================================================================
+# Layout picture
+# =============================================================================
+
+PICTURE_STAGE ?= 3_place
+
+picture: $(FLOW_OUT)/$(PICTURE_STAGE).odb
+	@mkdir -p $(FLOW_OUT)/logs
+	PICTURE_ODB=$< PICTURE_PNG=$(FLOW_OUT)/reports/$(PICTURE_STAGE).png \
+	    $(call RUN_OPENROAD,$(FLOW_OUT)/logs/picture.log) scripts/layout_picture.tcl

@@ -26,6 +26,18 @@ name = "shift"
 sdc  = ["constraints/gdeflate_frontend.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Functional ports in mode shift
+# ----------------------------------------------------------------------------
+
+# The tester drives and strobes the functional ports while shifting with the
+# same half-period budget that the specification gives the scan ports
+[[timing.port]]
+name       = ["s_axis_*", "m_sym_*", "s_axil_*", "irq", "idle"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
