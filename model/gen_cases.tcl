@@ -425,7 +425,94 @@ proc case_blocks {} {
     lappend tiles [tile_spec "stored passes, three beats after the data" [encode::finish $stream] $data \
                        0 {pad 3}]
 
+    # Codes of every length from 1 to 15 in both alphabets, each met in every
+    # slot. The first two blocks use all 19 code-length symbols. The third
+    # has four codes of length 13, whose first code is a multiple of four,
+    # and a code-length code with a 1-bit code for length 11.
+    set blocks {}
+    lappend blocks [concat [lrepeat 97 0] {1 2 3 4 5 6 7 8 9 10 11 12 13} [lrepeat 146 0] {15 15 15 15}] \
+        {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 15} {}
+    lappend blocks [concat [lrepeat 97 0] {1 2 3 4 5 6 7 8 9 10 11 12 13 14} [lrepeat 145 0] {15 15}] \
+        {1 2 3 4 5 6 7 8 9 10 11 12 13 0 15 15 15 15} {}
+    lappend blocks [concat [lrepeat 97 0] {1 2 3 4 5 6 7 8 9 10 11} [lrepeat 148 0] {13 13 13 13}] \
+        {1 2 3 4 5 6 7 8 9 10 11 13 13 13 13} \
+        [concat [lrepeat 11 5] 1 [lrepeat 3 5] [lrepeat 4 6]]
+    set stream ""
+    set data {}
+    set lengths {}
+    foreach {literal distance clc} $blocks {
+        set tokens [deep_tokens $literal $distance $data 2400]
+        set options [dict create litlen $literal dist $distance]
+        if {$clc ne ""} {
+            dict set options clc $clc
+        }
+        set final [expr {[llength $lengths] == 2}]
+        encode::dynamic stream $tokens $final $options
+        lappend data {*}[encode::expand $tokens $data]
+        lappend lengths [list $literal $distance]
+    }
+    lappend tiles [tile_spec "codes of every length in every slot" [encode::finish $stream] $data \
+                       0 [dict create check [list {label tile} "check_code_lengths [list $lengths] \$label \$tile"]]]
+
     return $tiles
+}
+
+# Literals and matches in random order that take every code of the given
+# lengths in turn. Distances stay within the bytes produced so far.
+proc deep_tokens {literal distance history count} {
+    set literals [lsearch -all -regexp [lrange $literal 0 255] {^[1-9]}]
+    set matches {}
+    foreach symbol [lsearch -all -regexp [lrange $literal 257 end] {^[1-9]}] {
+        lappend matches [lindex $deflate::length_base $symbol]
+    }
+    set distances [lsearch -all -regexp $distance {^[1-9]}]
+    set size [llength $history]
+    set tokens {}
+    set match_count 0
+    set literal_count 0
+    while {[llength $tokens] < $count} {
+        set symbol [lindex $distances [expr {$match_count % [llength $distances]}]]
+        set base [lindex $deflate::dist_base $symbol]
+        if {[payload::random 65536] < 32768 && $base <= $size} {
+            set span [expr {1 << [lindex $deflate::dist_extra $symbol]}]
+            set far [expr {min($base + [payload::random $span], $size)}]
+            set length [lindex $matches [expr {$match_count % [llength $matches]}]]
+            lappend tokens [list M $length $far]
+            incr match_count
+            incr size $length
+        } else {
+            lappend tokens [list L [lindex $literals [expr {$literal_count % [llength $literals]}]]]
+            incr literal_count
+            incr size
+        }
+    }
+    return $tokens
+}
+
+# every code length of both alphabets decoded in every slot, block by block
+proc check_code_lengths {lengths label tile} {
+    set seen [dict create]
+    foreach event [dict get $tile events] {
+        lassign $event lane alphabet symbol extra block
+        set length [lindex $lengths $block $alphabet $symbol]
+        dict set seen [list $block $alphabet $length [expr {$lane % 8}]] 1
+    }
+    set block 0
+    foreach pair $lengths {
+        foreach alphabet {0 1} {
+            foreach length [lsort -unique -integer [lindex $pair $alphabet]] {
+                if {$length == 0} {
+                    continue
+                }
+                for {set slot 0} {$slot < 8} {incr slot} {
+                    if {![dict exists $seen [list $block $alphabet $length $slot]]} {
+                        fail "$label: block $block alphabet $alphabet has no code of length $length in slot $slot"
+                    }
+                }
+            }
+        }
+        incr block
+    }
 }
 
 proc check_eob_lanes {lanes label tile} {
@@ -622,7 +709,54 @@ proc case_errors {} {
                        [dict create keep $keep check {{label tile} {check_blocks $label $tile 1}}]]
     lappend tiles [good_tile 2]
 
+    # 1: an error in the first header, with 150 beats to discard after it
+    set stream ""
+    fault_block stream 1 [dict create clc [lrepeat 19 3] stop_after clc]
+    lappend tiles [tile_spec "over-subscribed code-length code, 150 beats after it" [encode::finish $stream] {} \
+                       1 {pad 150}]
+    lappend tiles [good_tile 0]
+
+    # 6: tlast before the end, with the truncation met by a decode in each slot
+    set stream ""
+    set data [payload::text 9000]
+    encode::dynamic stream [encode::lz77 $data] 1
+    set raw [encode::finish $stream]
+    dict for {slot keep} [truncation_cuts $raw] {
+        lappend tiles [tile_spec "tlast after beat $keep, truncation in slot $slot" $raw $data 6 \
+                           [dict create keep $keep check [list {label tile} "check_error_slot $slot \$label \$tile"]]]
+    }
+    lappend tiles [good_tile 1]
+
     return $tiles
+}
+
+# The shortest cut of a one-block tile for each slot in which the
+# truncation falls, found by decoding every cut.
+proc truncation_cuts {raw} {
+    set words [dict get [pack::tile [parse::stream $raw]] words]
+    set cuts [dict create]
+    set total [llength [pack::beats $words]]
+    for {set keep 2} {$keep < $total && [dict size $cuts] < 8} {incr keep} {
+        set tile [lindex [dict get [decoder::run [pack::beats $words $keep]] tiles] 0]
+        if {[dict get $tile cause] != 6 || [llength [dict get $tile events]] == 0} {
+            continue
+        }
+        set slot [expr {([lindex [dict get $tile events] end 0] + 1) % 8}]
+        if {![dict exists $cuts $slot]} {
+            dict set cuts $slot $keep
+        }
+    }
+    if {[dict size $cuts] < 8} {
+        fail "truncation cuts reach only slots [lsort [dict keys $cuts]]"
+    }
+    return [dict create {*}[lsort -stride 2 -integer -index 0 $cuts]]
+}
+
+proc check_error_slot {slot label tile} {
+    set last [lindex [dict get $tile events] end 0]
+    if {($last + 1) % 8 != $slot} {
+        fail "$label: last symbol before the error in lane $last, planned slot $slot"
+    }
 }
 
 # Beats that end while lane 0 reads the second block's header, or -1.  Lane

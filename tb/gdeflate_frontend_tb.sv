@@ -16,6 +16,7 @@ module gdeflate_frontend_tb;
   localparam int MAX_TILES  = 512;
 
   localparam int RESET_CFG_CYCLES = 8;
+  localparam int FILLER_BEATS     = 150;
 
   // Output reset latency in cycles of the reset's own clock: two synchronizer
   // flops, then the first edge that sees the synchronized reset.
@@ -190,6 +191,35 @@ module gdeflate_frontend_tb;
     #(drive_delay);
   endtask
 
+  // Levels that the class methods set. Verilator schedules no logic on a
+  // variable that a class method writes, so this process copies them to the
+  // ports shortly after each drive point.
+  logic        core_reset_n = 1'b1;
+  logic        cfg_reset_n  = 1'b1;
+  logic [11:0] axil_awaddr  = '0;
+  logic        axil_awvalid = 1'b0;
+  logic [31:0] axil_wdata   = '0;
+  logic [3:0]  axil_wstrb   = '0;
+  logic        axil_wvalid  = 1'b0;
+  logic [11:0] axil_araddr  = '0;
+  logic        axil_arvalid = 1'b0;
+
+  initial begin : port_driver
+    forever begin
+      @(posedge clk_core);
+      #(drive_delay * 1.25);
+      rst_core_n     = core_reset_n;
+      rst_cfg_n      = cfg_reset_n;
+      s_axil_awaddr  = axil_awaddr;
+      s_axil_awvalid = axil_awvalid;
+      s_axil_wdata   = axil_wdata;
+      s_axil_wstrb   = axil_wstrb;
+      s_axil_wvalid  = axil_wvalid;
+      s_axil_araddr  = axil_araddr;
+      s_axil_arvalid = axil_arvalid;
+    end
+  end
+
   task automatic core_steps(int count);
     repeat (count) core_step();
   endtask
@@ -246,6 +276,7 @@ module gdeflate_frontend_tb;
   int n_expect  = 0;
   int n_tiles   = 0;
 
+  int beat_tile          [MAX_BEATS];
   int tile_first_beat    [MAX_TILES];
   int tile_beat_count    [MAX_TILES];
   int tile_first_expect  [MAX_TILES];
@@ -324,6 +355,7 @@ module gdeflate_frontend_tb;
     tlast_count = 0;
     tile_first_beat[0] = 0;
     for (int b = 0; b < n_beats; b++) begin
+      beat_tile[b] = tile;
       if (stream_mem[b][512]) begin
         tlast_count++;
         if (tile < n_tiles && b + 1 - tile_first_beat[tile] != tile_beat_count[tile])
@@ -378,6 +410,10 @@ module gdeflate_frontend_tb;
     return (tile / n_tiles) * n_beats + tile_first_beat[case_tile(tile)];
   endfunction
 
+  function automatic int position_tile(int position);
+    return (position / n_beats) * n_tiles + beat_tile[position % n_beats];
+  endfunction
+
   // ===========================================================================
   // Bench state
   // ===========================================================================
@@ -393,16 +429,15 @@ module gdeflate_frontend_tb;
   int          cfg_reset_count  = 0;
 
   // counters since the last core reset, and their values around a read
-  int unsigned bench_count     [6];
-  int unsigned count_before    [6];
-  int unsigned read_snap_before[6];
-  int unsigned read_snap_after [6];
+  int unsigned bench_count     [6] = '{default: 0};
+  int unsigned count_before    [6] = '{default: 0};
+  int unsigned read_snap_before[6] = '{default: 0};
+  int unsigned read_snap_after [6] = '{default: 0};
   int          read_snap_markers = 0;
 
   // scoreboard
   int          sb_tile          = -1;
   int          sb_ptr           = 0;
-  int          sb_last_position = 0;
   int          sb_symbols       = 0;
   int          sb_beats         = 0;
   int          markers_seen     = 0;
@@ -419,6 +454,12 @@ module gdeflate_frontend_tb;
   bit          stream_pause     = 1'b0;
   bit          stream_taken     = 1'b0;
   int          stream_last_taken = -1;
+  int          tlast_tile_taken = -1;
+  bit          stream_noise     = 1'b0;
+  int          filler_position  = -1;
+  int          filler_count     = 0;
+  int          filler_sent      = 0;
+  int          filler_taken     = 0;
   bit          restart_request  = 1'b0;
   int          restart_position = 0;
   int          starve_period    = 0;
@@ -428,6 +469,7 @@ module gdeflate_frontend_tb;
   int          ready_mode       = READY_HIGH;
   int          ready_pct        = 50;
   bit          hold_marker      = 1'b0;
+  int          hold_margin      = 0;
 
   // AXI4-Lite
   bit          response_random  = 1'b0;
@@ -467,8 +509,8 @@ module gdeflate_frontend_tb;
   int          figure_blocks    = 0;
   longint      tile_sum_symbols = 0;
   longint      tile_sum_cycles  = 0;
-  real         first_symbol_time = -1.0;
-  real         last_symbol_time  = 0.0;
+  real         tile_first_time  = -1.0;
+  real         tile_last_time   = 0.0;
 
   // ===========================================================================
   // Scoreboard control
@@ -478,7 +520,6 @@ module gdeflate_frontend_tb;
     if (sb_tile >= 0)
       fail($sformatf("tile %0d expected while tile %0d is still open", tile, sb_tile));
     sb_ptr           = tile_first_expect[case_tile(tile)];
-    sb_last_position = tile_position(tile) + tile_beat_count[case_tile(tile)] - 1;
     sb_symbols       = 0;
     sb_beats         = 0;
     sb_tile          = tile;
@@ -488,6 +529,7 @@ module gdeflate_frontend_tb;
     sb_tile     = -1;
     tile_active = 1'b0;
     hold_marker = 1'b0;
+    hold_margin = 0;
   endtask
 
   function automatic string slot_text(logic [31:0] word);
@@ -568,9 +610,9 @@ module gdeflate_frontend_tb;
         bench_count[CNT_SYMBOL] += count;
       if (figure_active)
         figure_symbols += count;
-      if (first_symbol_time < 0.0)
-        first_symbol_time = $realtime;
-      last_symbol_time = $realtime;
+      if (sb_symbols == count)
+        tile_first_time = $realtime;
+      tile_last_time = $realtime;
     end
     if (expected[32 + F_FLAG]) begin
       if (!figure_active)
@@ -590,9 +632,9 @@ module gdeflate_frontend_tb;
     if (sb_symbols != tile_symbols[tile])
       fail($sformatf("tile %0d: %0d symbols delivered, tiles file says %0d", sb_tile, sb_symbols,
                      tile_symbols[tile]));
-    if (stream_last_taken < sb_last_position)
-      fail($sformatf("tile %0d: marker before its tlast beat was taken (taken %0d, tlast at %0d)",
-                     sb_tile, stream_last_taken, sb_last_position));
+    if (tlast_tile_taken < sb_tile)
+      fail($sformatf("tile %0d: marker before its tlast beat was taken (last tlast taken: tile %0d)",
+                     sb_tile, tlast_tile_taken));
     if (rst_core_n) begin
       bench_count[CNT_TILE]++;
       bench_count[CNT_BLOCK] += tile_blocks[tile];
@@ -671,6 +713,8 @@ module gdeflate_frontend_tb;
     if (s_axis_tvalid && s_axis_tready) begin
       stream_taken      = 1'b1;
       stream_last_taken = stream_position;
+      if (s_axis_tlast)
+        tlast_tile_taken = position_tile(stream_position);
       if (rst_core_n)
         bench_count[CNT_BEAT]++;
     end
@@ -828,23 +872,45 @@ module gdeflate_frontend_tb;
   initial begin : stream_driver
     logic [515:0] beat;
     int           starve_count;
+    bit           noise_beat;
     starve_count = 0;
+    noise_beat   = 1'b0;
     forever begin
       core_step();
       if (restart_request) begin
         stream_position = restart_position;
+        filler_sent     = 0;
         restart_request = 1'b0;
         stream_taken    = 1'b0;
         s_axis_tvalid   = 1'b0;
       end
       else if (stream_taken) begin
-        stream_position++;
+        if (stream_position == filler_position && filler_sent < filler_count) begin
+          filler_sent++;
+          filler_taken++;
+        end
+        else begin
+          if (stream_position == filler_position)
+            filler_position = -1;
+          stream_position++;
+        end
         stream_taken  = 1'b0;
         s_axis_tvalid = 1'b0;
       end
 
       starve_count++;
-      if (!s_axis_tvalid) begin
+      if (noise_beat && !stream_noise) begin
+        s_axis_tvalid = 1'b0;
+        noise_beat    = 1'b0;
+      end
+      if (stream_noise) begin
+        for (int w = 0; w < 16; w++)
+          s_axis_tdata[32*w +: 32] = $urandom;
+        s_axis_tlast  = 1'($urandom_range(1));
+        s_axis_tvalid = 1'($urandom_range(1));
+        noise_beat    = 1'b1;
+      end
+      else if (!s_axis_tvalid) begin
         if (stream_position < stream_end && !stream_pause &&
             !(starve_period > 0 && (starve_count % starve_period) < starve_length) &&
             (stream_gap_pct == 0 || $urandom_range(99) >= stream_gap_pct)) begin
@@ -852,6 +918,19 @@ module gdeflate_frontend_tb;
           s_axis_tdata  = beat[511:0];
           s_axis_tlast  = beat[512];
           s_axis_tvalid = 1'b1;
+
+          // The tile's last beat loses tlast, and random beats follow up to
+          // a new one.
+          if (stream_position == filler_position && filler_sent < filler_count) begin
+            if (filler_sent > 0)
+              for (int w = 0; w < 16; w++)
+                s_axis_tdata[32*w +: 32] = $urandom;
+            s_axis_tlast = 1'b0;
+          end
+          else if (stream_position == filler_position && filler_count > 0) begin
+            for (int w = 0; w < 16; w++)
+              s_axis_tdata[32*w +: 32] = $urandom;
+          end
         end
         else begin
           for (int w = 0; w < 16; w++)
@@ -882,7 +961,7 @@ module gdeflate_frontend_tb;
       segment++;
       if (ready_mode == READY_RANDOM && segment % 64 == 0)
         ready_pct = 10 + 40 * $urandom_range(2);
-      if (hold_marker && sb_tile >= 0 && sb_ptr == tile_marker_expect[case_tile(sb_tile)])
+      if (hold_marker && sb_tile >= 0 && sb_ptr >= tile_marker_expect[case_tile(sb_tile)] - hold_margin)
         m_sym_ready = 1'b0;
       else if (ready_mode == READY_RANDOM)
         m_sym_ready = ($urandom_range(99) < ready_pct);
@@ -905,1118 +984,1358 @@ module gdeflate_frontend_tb;
     end
   end
 
-  // ===========================================================================
-  // AXI4-Lite master
-  // ===========================================================================
+  // The design's own assertions wait for both resets, because the state
+  // before them is random.
+  bit powered_up = 1'b0;
 
-  // With align set, the request starts at the next clk_cfg drive point;
-  // without, it starts at once (the caller is at a clk_cfg drive point).
-  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                            output logic [1:0] response, output bit done, input bit align = 1'b1,
-                            input bit abort_on_reset = 1'b1);
-    int accepts;
-    int responses;
-    int resets;
-    int waited;
+  initial begin : assertion_control
+    $assertoff;
+    while (!powered_up)
+      @(posedge clk_core);
+    $asserton;
+  end
 
-    if (align)
-      cfg_step();
-    accepts   = write_accepts;
-    responses = write_responses;
-    resets    = cfg_reset_count;
-    done      = 1'b0;
-    response  = 2'bxx;
+  // Timed steps and tests are static methods of a class. Verilator compiles
+  // each method on its own, where it would inline every task into one
+  // process, which takes many minutes to compile.
+  class bench_steps;
 
-    s_axil_awaddr  = address;
-    s_axil_wdata   = data;
-    s_axil_wstrb   = strobe;
-    s_axil_awvalid = 1'b1;
-    s_axil_wvalid  = 1'b1;
+    // =========================================================================
+    // AXI4-Lite master
+    // =========================================================================
 
-    // request
-    waited = 0;
-    while (write_accepts == accepts) begin
-      cfg_step();
-      waited++;
-      if ((abort_on_reset && cfg_reset_count != resets) || waited > 200) begin
-        if (waited > 200)
-          fail($sformatf("write to 0x%03h not accepted", address));
-        s_axil_awvalid = 1'b0;
-        s_axil_wvalid  = 1'b0;
-        return;
+    // With align set, the request starts at the next clk_cfg drive point;
+    // without, it starts at once (the caller is at a clk_cfg drive point).
+    static task axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit done, input bit align = 1'b1,
+                           input bit abort_on_reset = 1'b1);
+      int accepts;
+      int responses;
+      int resets;
+      int waited;
+
+      if (align)
+        cfg_step();
+      accepts   = write_accepts;
+      responses = write_responses;
+      resets    = cfg_reset_count;
+      done      = 1'b0;
+      response  = 2'bxx;
+
+      axil_awaddr  = address;
+      axil_wdata   = data;
+      axil_wstrb   = strobe;
+      axil_awvalid = 1'b1;
+      axil_wvalid  = 1'b1;
+
+      // request
+      waited = 0;
+      while (write_accepts == accepts) begin
+        cfg_step();
+        waited++;
+        if ((abort_on_reset && cfg_reset_count != resets) || waited > 200) begin
+          if (waited > 200)
+            fail($sformatf("write to 0x%03h not accepted", address));
+          axil_awvalid = 1'b0;
+          axil_wvalid  = 1'b0;
+          return;
+        end
       end
-    end
-    s_axil_awvalid = 1'b0;
-    s_axil_wvalid  = 1'b0;
-    s_axil_awaddr  = 12'($urandom);
-    s_axil_wdata   = $urandom;
-    s_axil_wstrb   = 4'($urandom);
+      axil_awvalid = 1'b0;
+      axil_wvalid  = 1'b0;
+      axil_awaddr  = 12'($urandom);
+      axil_wdata   = $urandom;
+      axil_wstrb   = 4'($urandom);
 
-    // response
-    waited = 0;
-    while (write_responses == responses) begin
-      cfg_step();
-      waited++;
-      if ((abort_on_reset && cfg_reset_count != resets) || waited > 200) begin
-        if (waited > 200)
-          fail($sformatf("no response to the write to 0x%03h", address));
-        return;
+      // response
+      waited = 0;
+      while (write_responses == responses) begin
+        cfg_step();
+        waited++;
+        if ((abort_on_reset && cfg_reset_count != resets) || waited > 200) begin
+          if (waited > 200)
+            fail($sformatf("no response to the write to 0x%03h", address));
+          return;
+        end
       end
-    end
-    response = last_bresp;
-    done     = 1'b1;
-  endtask
+      response = last_bresp;
+      done     = 1'b1;
+    endtask
 
-  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output bit done,
-                           input bit align = 1'b1, input bit abort_on_reset = 1'b1);
-    int accepts;
-    int responses;
-    int resets;
-    int waited;
+    static task axil_read(input logic [11:0] address, output logic [31:0] data, output bit done,
+                          input bit align = 1'b1, input bit abort_on_reset = 1'b1);
+      int accepts;
+      int responses;
+      int resets;
+      int waited;
 
-    if (align)
-      cfg_step();
-    accepts   = read_accepts;
-    responses = read_responses;
-    resets    = cfg_reset_count;
-    done      = 1'b0;
-    data      = 'x;
+      if (align)
+        cfg_step();
+      accepts   = read_accepts;
+      responses = read_responses;
+      resets    = cfg_reset_count;
+      done      = 1'b0;
+      data      = 'x;
 
-    s_axil_araddr  = address;
-    s_axil_arvalid = 1'b1;
+      axil_araddr  = address;
+      axil_arvalid = 1'b1;
 
-    // request
-    waited = 0;
-    while (read_accepts == accepts) begin
-      cfg_step();
-      waited++;
-      if ((abort_on_reset && cfg_reset_count != resets) || waited > 200) begin
-        if (waited > 200)
-          fail($sformatf("read of 0x%03h not accepted", address));
-        s_axil_arvalid = 1'b0;
-        return;
+      // request
+      waited = 0;
+      while (read_accepts == accepts) begin
+        cfg_step();
+        waited++;
+        if ((abort_on_reset && cfg_reset_count != resets) || waited > 200) begin
+          if (waited > 200)
+            fail($sformatf("read of 0x%03h not accepted", address));
+          axil_arvalid = 1'b0;
+          return;
+        end
       end
-    end
-    s_axil_arvalid = 1'b0;
-    s_axil_araddr  = 12'($urandom);
+      axil_arvalid = 1'b0;
+      axil_araddr  = 12'($urandom);
 
-    // data
-    waited = 0;
-    while (read_responses == responses) begin
-      cfg_step();
-      waited++;
-      if ((abort_on_reset && cfg_reset_count != resets) || waited > 200) begin
-        if (waited > 200)
-          fail($sformatf("no data for the read of 0x%03h", address));
-        return;
+      // data
+      waited = 0;
+      while (read_responses == responses) begin
+        cfg_step();
+        waited++;
+        if ((abort_on_reset && cfg_reset_count != resets) || waited > 200) begin
+          if (waited > 200)
+            fail($sformatf("no data for the read of 0x%03h", address));
+          return;
+        end
       end
-    end
-    data = last_rdata;
-    done = 1'b1;
-  endtask
+      data = last_rdata;
+      done = 1'b1;
+    endtask
 
-  task automatic write_expect(logic [11:0] address, logic [31:0] data, logic [1:0] expected,
-                              logic [3:0] strobe = 4'hF);
-    logic [1:0] response;
-    bit         done;
-    axil_write(address, data, strobe, response, done);
-    if (!done)
-      fail($sformatf("write of 0x%08h to 0x%03h did not complete", data, address));
-    else if (response != expected)
-      fail($sformatf("write of 0x%08h to 0x%03h: response %0d, expected %0d", data, address, response,
-                     expected));
-  endtask
+    static task write_expect(logic [11:0] address, logic [31:0] data, logic [1:0] expected,
+                             logic [3:0] strobe = 4'hF);
+      logic [1:0] response;
+      bit         done;
+      axil_write(address, data, strobe, response, done);
+      if (!done)
+        fail($sformatf("write of 0x%08h to 0x%03h did not complete", data, address));
+      else if (response != expected)
+        fail($sformatf("write of 0x%08h to 0x%03h: response %0d, expected %0d", data, address, response,
+                       expected));
+    endtask
 
-  task automatic read_reg(logic [11:0] address, output logic [31:0] data);
-    bit done;
-    axil_read(address, data, done);
-    if (!done)
-      fail($sformatf("read of 0x%03h did not complete", address));
-  endtask
+    static task read_reg(logic [11:0] address, output logic [31:0] data);
+      bit done;
+      axil_read(address, data, done);
+      if (!done)
+        fail($sformatf("read of 0x%03h did not complete", address));
+    endtask
 
-  task automatic read_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1,
-                             string what = "");
-    logic [31:0] data;
-    read_reg(address, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("read of 0x%03h %s: 0x%08h, expected 0x%08h (mask 0x%08h)", address, what, data,
-                     expected, mask));
-  endtask
-
-  // ===========================================================================
-  // Register checks
-  // ===========================================================================
-
-  function automatic int counter_index(logic [11:0] address);
-    return int'(address - REG_TILE_COUNT) / 4;
-  endfunction
-
-  // A counter read returns its value at the accepting clk_cfg edge: the
-  // count before that edge or including it.
-  task automatic check_counter_read(logic [11:0] address, logic [31:0] value, string where);
-    int index;
-    index = counter_index(address);
-    if (value < read_snap_before[index] || value > read_snap_after[index])
-      fail($sformatf("%s: counter 0x%03h reads %0d, expected %0d to %0d at the accepting edge", where,
-                     address, value, read_snap_before[index], read_snap_after[index]));
-  endtask
-
-  task automatic check_counters(string where);
-    logic [31:0] value;
-    for (logic [11:0] address = REG_TILE_COUNT; address <= REG_STALL_COUNT; address += 4) begin
-      read_reg(address, value);
-      check_counter_read(address, value, where);
-    end
-  endtask
-
-  task automatic check_counters_zero(string where);
-    logic [31:0] value;
-    for (logic [11:0] address = REG_TILE_COUNT; address <= REG_STALL_COUNT; address += 4) begin
-      read_reg(address, value);
-      if (value != 0)
-        fail($sformatf("%s: counter 0x%03h reads %0d, expected 0", where, address, value));
-    end
-  endtask
-
-  task automatic check_case_totals();
-    int unsigned beats;
-    int unsigned symbols;
-    int unsigned blocks;
-    int unsigned errors;
-    beats = 0;
-    symbols = 0;
-    blocks = 0;
-    errors = 0;
-    for (int t = 0; t < n_tiles; t++) begin
-      beats   += tile_beat_count[t];
-      symbols += tile_symbols[t];
-      blocks  += tile_blocks[t];
-      errors  += (tile_cause[t] != 0);
-    end
-    if (bench_count[CNT_TILE] != n_tiles || bench_count[CNT_SYMBOL] != symbols ||
-        bench_count[CNT_BLOCK] != blocks || bench_count[CNT_ERROR] != errors ||
-        bench_count[CNT_BEAT] != beats)
-      fail($sformatf("case totals: tiles %0d/%0d symbols %0d/%0d blocks %0d/%0d errors %0d/%0d beats %0d/%0d",
-                     bench_count[CNT_TILE], n_tiles, bench_count[CNT_SYMBOL], symbols,
-                     bench_count[CNT_BLOCK], blocks, bench_count[CNT_ERROR], errors,
-                     bench_count[CNT_BEAT], beats));
-  endtask
-
-  task automatic check_reset_values(string where);
-    read_expect(REG_ID,          ID_VALUE, '1,          where);
-    read_expect(REG_CONTROL,     0,        32'h3,       where);
-    read_expect(REG_START,       0,        '1,          where);
-    read_expect(REG_STATUS,      32'h2,    32'h7,       where);
-    read_expect(REG_IRQ_STATUS,  0,        32'h3,       where);
-    read_expect(REG_ERROR_CAUSE, 0,        32'hF,       where);
-    check_counters(where);
-  endtask
-
-  task automatic wait_idle(string where, int limit = 200);
-    int waited;
-    waited = 0;
-    while (!idle && waited < limit) begin
-      cfg_step();
-      waited++;
-    end
-    if (!idle)
-      fail($sformatf("%s: idle did not rise within %0d clk_cfg cycles", where, limit));
-  endtask
-
-  task automatic wait_irq(bit level, string where, int limit = 8);
-    int waited;
-    waited = 0;
-    while (irq != level && waited < limit) begin
-      cfg_step();
-      waited++;
-    end
-    if (irq != level)
-      fail($sformatf("%s: irq did not go to %0d within %0d clk_cfg cycles", where, level, limit));
-  endtask
-
-  task automatic configure(logic [1:0] enables);
-    write_expect(REG_CONTROL, 32'(enables), RESP_OKAY);
-    read_expect(REG_CONTROL, 32'(enables), 32'h3, "after configure");
-  endtask
-
-  // ===========================================================================
-  // Tiles
-  // ===========================================================================
-
-  task automatic start_tile(int tile);
-    sb_expect(tile);
-    start_expect_ok = 1'b1;
-    write_expect(REG_START, 1, RESP_OKAY);
-    start_expect_ok = 1'b0;
-  endtask
-
-  function automatic int tile_timeout(int tile);
-    int t;
-    t = case_tile(tile);
-    return 4000 + 4 * tile_symbols[t] + 40 * tile_beat_count[t];
-  endfunction
-
-  task automatic wait_tile_end(int tile, int scale = 1);
-    int waited;
-    int limit;
-    waited = 0;
-    limit  = scale * tile_timeout(tile);
-    while (sb_tile >= 0 && waited < limit) begin
-      core_step();
-      waited++;
-    end
-    if (sb_tile >= 0) begin
-      fail($sformatf("tile %0d: no marker after %0d cycles (%0d of %0d symbols, %0d beats taken)", tile,
-                     limit, sb_symbols, tile_symbols[case_tile(tile)], stream_last_taken + 1));
-      end_run();
-    end
-  endtask
-
-  // After the marker: busy falls only once the tile is in IRQ_STATUS.
-  task automatic finish_tile(int tile, string where = "");
-    logic [31:0] status;
-    logic [31:0] value;
-    logic [1:0]  bit_expected;
-    int          cause;
-    int          polls;
-
-    cause        = tile_cause[case_tile(tile)];
-    bit_expected = (cause != 0) ? 2'b10 : 2'b01;
-
-    polls = 0;
-    do begin
-      read_reg(REG_STATUS, status);
-      polls++;
-    end while (status[0] && polls < 40);
-    if (status[0])
-      fail($sformatf("tile %0d %s: STATUS.busy still 1 after the marker", tile, where));
-
-    read_reg(REG_IRQ_STATUS, value);
-    if (value[1:0] != bit_expected)
-      fail($sformatf("tile %0d %s: IRQ_STATUS %b, expected %b", tile, where, value[1:0], bit_expected));
-    if ((bit_expected & shadow_control) != 0)
-      wait_irq(1'b1, $sformatf("tile %0d end", tile));
-
-    if (cause != 0)
-      shadow_cause = cause;
-    read_expect(REG_ERROR_CAUSE, shadow_cause, 32'hF, $sformatf("after tile %0d", tile));
-
-    write_expect(REG_IRQ_STATUS, 32'h3, RESP_OKAY);
-    read_expect(REG_IRQ_STATUS, 0, 32'h3, $sformatf("after clearing tile %0d", tile));
-    wait_irq(1'b0, $sformatf("tile %0d clear", tile));
-    wait_idle($sformatf("tile %0d end", tile));
-  endtask
-
-  task automatic run_tile(int tile, int scale = 1);
-    start_tile(tile);
-    wait_tile_end(tile, scale);
-    finish_tile(tile);
-  endtask
-
-  // ===========================================================================
-  // Resets
-  // ===========================================================================
-
-  // Asserted at a clk_cfg drive point and held for whole clk_cfg cycles, so
-  // the release is also at a clk_cfg drive point. The stream restarts at a
-  // tile's first beat once tready is held low, so a beat is offered from the
-  // first cycle after release.
-  task automatic reset_pulse(bit core, bit cfg, int cfg_cycles = RESET_CFG_CYCLES, int restart_tile = -1);
-    int elapsed;
-    cfg_step();
-    if (core)
-      rst_core_n = 1'b0;
-    if (cfg)
-      rst_cfg_n = 1'b0;
-    core_steps(LOCAL_RESET_LATENCY + 1);
-    elapsed = LOCAL_RESET_LATENCY + 1;
-    if (core) begin
-      sb_abandon();
-      if (restart_tile >= 0) begin
-        stream_restart(tile_position(restart_tile));
-        elapsed += 2;
-      end
-    end
-    core_steps(2 * cfg_cycles - elapsed);
-    rst_core_n = 1'b1;
-    rst_cfg_n  = 1'b1;
-  endtask
-
-  // Clocks run first with both resets released, so the design starts from
-  // whatever state the simulator gave it.
-  task automatic power_up(string order, int first_stream_end);
-    cfg_steps(10);
-    case (order)
-      "core_first": begin
-        rst_core_n = 1'b0;
-        cfg_steps(3);
-        rst_cfg_n = 1'b0;
-        cfg_steps(2);
-        stream_restart(0);
-        stream_end = first_stream_end;
-        cfg_steps(2);
-        rst_core_n = 1'b1;
-        cfg_steps(3);
-        rst_cfg_n = 1'b1;
-      end
-      "cfg_first": begin
-        rst_cfg_n = 1'b0;
-        cfg_steps(3);
-        rst_core_n = 1'b0;
-        cfg_steps(2);
-        stream_restart(0);
-        stream_end = first_stream_end;
-        cfg_steps(2);
-        rst_cfg_n = 1'b1;
-        cfg_steps(3);
-        rst_core_n = 1'b1;
-      end
-      default: begin
-        rst_core_n = 1'b0;
-        rst_cfg_n  = 1'b0;
-        cfg_steps(3);
-        stream_restart(0);
-        stream_end = first_stream_end;
-        cfg_steps(4);
-        rst_core_n = 1'b1;
-        rst_cfg_n  = 1'b1;
-      end
-    endcase
-
-    // access in the first cycle after release
-    begin
+    static task read_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1,
+                            string what = "");
       logic [31:0] data;
-      bit          done;
-      axil_read(REG_ID, data, done, 1'b0);
-      if (!done || data != ID_VALUE)
-        fail($sformatf("ID read in the first cycle after reset: 0x%08h (done %0d)", data, done));
-    end
-    wait_idle("power-up");
-    check_reset_values("after power-up");
-  endtask
+      read_reg(address, data);
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("read of 0x%03h %s: 0x%08h, expected 0x%08h (mask 0x%08h)", address, what, data,
+                       expected, mask));
+    endtask
 
-  // ===========================================================================
-  // Test: workload
-  // ===========================================================================
+    // =========================================================================
+    // Register checks
+    // =========================================================================
 
-  task automatic fill_queue_check();
-    int quiet;
-    int waited;
-    quiet  = 0;
-    waited = 0;
-    while (quiet < 16 && waited < 600 && stream_last_taken + 1 < n_beats) begin
-      core_step();
-      waited++;
-      quiet = (s_axis_tvalid && !s_axis_tready) ? quiet + 1 : 0;
-    end
-    if (n_beats >= 68) begin
-      if (bench_count[CNT_BEAT] < 64 || bench_count[CNT_BEAT] > 68)
-        fail($sformatf("%0d beats accepted with no tile active, expected 64 to 68", bench_count[CNT_BEAT]));
-    end
-    else if (bench_count[CNT_BEAT] != n_beats) begin
-      fail($sformatf("%0d of %0d beats accepted with no tile active", bench_count[CNT_BEAT], n_beats));
-    end
-    note($sformatf("%0d beats queued before the first start", bench_count[CNT_BEAT]));
-    check_counters("queue filled, no tile");
-    read_expect(REG_STATUS, 32'h2, 32'h7, "with beats queued and no tile");
-    if (!idle)
-      fail("idle is 0 with beats queued and no tile");
-  endtask
+    static function int counter_index(logic [11:0] address);
+      return int'(address - REG_TILE_COUNT) / 4;
+    endfunction
 
-  task automatic test_workload();
-    real symbols_per_cycle;
-    real tile_rate;
-    real idle_start;
+    // A counter read returns its value at the accepting clk_cfg edge: the
+    // count before that edge or including it.
+    static task check_counter_read(logic [11:0] address, logic [31:0] value, string where);
+      int index;
+      index = counter_index(address);
+      if (value < read_snap_before[index] || value > read_snap_after[index])
+        fail($sformatf("%s: counter 0x%03h reads %0d, expected %0d to %0d at the accepting edge", where,
+                       address, value, read_snap_before[index], read_snap_after[index]));
+    endtask
 
-    power_up("together", n_beats);
-    configure(2'b11);
-    fill_queue_check();
-
-    for (int t = 0; t < n_tiles; t++)
-      run_tile(t);
-
-    check_counters("after the workload");
-    check_case_totals();
-
-    if (figure_blocks == 0) begin
-      fail("no qualifying block in the workload case");
-    end
-    else begin
-      symbols_per_cycle = real'(figure_sum_symbols) / real'(figure_sum_cycles);
-      tile_rate         = real'(tile_sum_symbols) / real'(tile_sum_cycles);
-      note($sformatf("%0d qualifying blocks, %0d symbols in %0d cycles", figure_blocks,
-                     figure_sum_symbols, figure_sum_cycles));
-      $display("FIGURE symbols_per_cycle %0.4f", symbols_per_cycle);
-      $display("FIGURE tile_symbols_per_cycle %0.4f", tile_rate);
-    end
-    $display("FIGURE load_start_ns %0.1f", first_symbol_time);
-    $display("FIGURE load_end_ns %0.1f", last_symbol_time);
-
-    // idle with clocks running
-    core_steps(160);
-    idle_start = $realtime;
-    $display("FIGURE idle_start_ns %0.1f", idle_start);
-    while ($realtime < idle_start + 3000.0) begin
-      core_step();
-      if (!idle)
-        fail("idle fell with no tile");
-    end
-    $display("FIGURE idle_end_ns %0.1f", $realtime);
-    check_counters("after the idle window");
-  endtask
-
-  // ===========================================================================
-  // Test: every tile of a case, in order
-  // ===========================================================================
-
-  task automatic test_sequence();
-    power_up("together", n_beats);
-    configure(2'b11);
-    for (int t = 0; t < n_tiles; t++) begin
-      run_tile(t);
-      if (t % 3 == 2)
-        check_counters($sformatf("after tile %0d", t));
-    end
-    check_counters("after the case");
-    check_case_totals();
-  endtask
-
-  // ===========================================================================
-  // Test: random ready patterns
-  // ===========================================================================
-
-  task automatic test_random();
-    logic [31:0] value;
-    logic [11:0] address;
-    int          markers;
-    int          reads;
-
-    power_up("together", n_beats);
-    configure(2'b11);
-    ready_mode      = READY_RANDOM;
-    response_random = 1'b1;
-    stream_gap_pct  = 15;
-    reads           = 0;
-
-    for (int t = 0; t < n_tiles; t++) begin
-      markers = markers_seen;
-      start_tile(t);
-
-      // counters and STATUS while the tile runs
-      while (sb_tile >= 0) begin
-        cfg_steps($urandom_range(2, 30));
-        case ($urandom_range(3))
-          0: address = REG_SYMBOL_COUNT;
-          1: address = REG_BEAT_COUNT;
-          2: address = REG_STALL_COUNT;
-          default: address = REG_STATUS;
-        endcase
+    static task check_counters(string where);
+      logic [31:0] value;
+      for (logic [11:0] address = REG_TILE_COUNT; address <= REG_STALL_COUNT; address += 4) begin
         read_reg(address, value);
-        reads++;
-        if (address == REG_STATUS) begin
-          if (read_snap_markers == markers && (!value[0] || value[1]))
-            fail($sformatf("tile %0d running: STATUS 0x%08h, expected busy 1 and idle 0", t, value));
-        end
-        else begin
-          check_counter_read(address, value, $sformatf("tile %0d running", t));
-        end
-        if (cycle - start_cycle > 4 * tile_timeout(t))
-          wait_tile_end(t, 4);
+        check_counter_read(address, value, where);
       end
-      finish_tile(t);
-    end
+    endtask
 
-    note($sformatf("%0d reads while tiles ran; %0d stall cycles", reads, bench_count[CNT_STALL]));
-    check_counters("after the case");
-    check_case_totals();
-    if (write_accepts != write_responses || read_accepts != read_responses)
-      fail($sformatf("responses: %0d writes accepted, %0d answered; %0d reads accepted, %0d answered",
-                     write_accepts, write_responses, read_accepts, read_responses));
-  endtask
+    static task check_counters_zero(string where);
+      logic [31:0] value;
+      for (logic [11:0] address = REG_TILE_COUNT; address <= REG_STALL_COUNT; address += 4) begin
+        read_reg(address, value);
+        if (value != 0)
+          fail($sformatf("%s: counter 0x%03h reads %0d, expected 0", where, address, value));
+      end
+    endtask
 
-  // ===========================================================================
-  // Test: stream starvation
-  // ===========================================================================
+    static task check_case_totals();
+      int unsigned beats;
+      int unsigned symbols;
+      int unsigned blocks;
+      int unsigned errors;
+      beats = 0;
+      symbols = 0;
+      blocks = 0;
+      errors = 0;
+      for (int t = 0; t < n_tiles; t++) begin
+        beats   += tile_beat_count[t];
+        symbols += tile_symbols[t];
+        blocks  += tile_blocks[t];
+        errors  += (tile_cause[t] != 0);
+      end
+      if (bench_count[CNT_TILE] != n_tiles || bench_count[CNT_SYMBOL] != symbols ||
+          bench_count[CNT_BLOCK] != blocks || bench_count[CNT_ERROR] != errors ||
+          bench_count[CNT_BEAT] != beats + filler_taken)
+        fail($sformatf("case totals: tiles %0d/%0d symbols %0d/%0d blocks %0d/%0d errors %0d/%0d beats %0d/%0d",
+                       bench_count[CNT_TILE], n_tiles, bench_count[CNT_SYMBOL], symbols,
+                       bench_count[CNT_BLOCK], blocks, bench_count[CNT_ERROR], errors,
+                       bench_count[CNT_BEAT], beats + filler_taken));
+    endtask
 
-  task automatic test_starve();
-    logic [31:0] status;
+    static task check_reset_values(string where);
+      read_expect(REG_ID,          ID_VALUE, '1,          where);
+      read_expect(REG_CONTROL,     0,        32'h3,       where);
+      read_expect(REG_START,       0,        '1,          where);
+      read_expect(REG_STATUS,      32'h2,    32'h7,       where);
+      read_expect(REG_IRQ_STATUS,  0,        32'h3,       where);
+      read_expect(REG_ERROR_CAUSE, 0,        32'hF,       where);
+      check_counters(where);
+    endtask
 
-    power_up("together", 0);
-    configure(2'b11);
+    static task wait_idle(string where, int limit = 200);
+      int waited;
+      waited = 0;
+      while (!idle && waited < limit) begin
+        cfg_step();
+        waited++;
+      end
+      if (!idle)
+        fail($sformatf("%s: idle did not rise within %0d clk_cfg cycles", where, limit));
+    endtask
 
-    // start before the first beat arrives
-    start_tile(0);
-    cfg_steps(300);
-    if (sb_beats != 0)
-      fail("symbols before the tile's first beat arrived");
-    read_expect(REG_STATUS, 32'h1, 32'h3, "tile started with no data");
-    if (idle)
-      fail("idle is 1 while a started tile waits for data");
+    static task wait_irq(bit level, string where, int limit = 8);
+      int waited;
+      waited = 0;
+      while (irq != level && waited < limit) begin
+        cfg_step();
+        waited++;
+      end
+      if (irq != level)
+        fail($sformatf("%s: irq did not go to %0d within %0d clk_cfg cycles", where, level, limit));
+    endtask
 
-    // gaps, and long pauses inside the tiles
-    stream_end     = n_beats;
-    stream_gap_pct = 50;
-    starve_period  = 900;
-    starve_length  = 300;
-    wait_tile_end(0, 4);
-    finish_tile(0);
+    static task configure(logic [1:0] enables);
+      write_expect(REG_CONTROL, 32'(enables), RESP_OKAY);
+      read_expect(REG_CONTROL, 32'(enables), 32'h3, "after configure");
+    endtask
 
-    for (int t = 1; t < n_tiles; t++) begin
-      stream_gap_pct = (t % 2 == 1) ? 80 : 30;
-      start_tile(t);
-      wait_tile_end(t, 6);
-      finish_tile(t);
-    end
-    check_counters("after the case");
-    check_case_totals();
-  endtask
+    // =========================================================================
+    // Tiles
+    // =========================================================================
 
-  // ===========================================================================
-  // Helpers for the control and reset tests
-  // ===========================================================================
+    static task start_tile(int tile);
+      sb_expect(tile);
+      start_expect_ok = 1'b1;
+      write_expect(REG_START, 1, RESP_OKAY);
+      start_expect_ok = 1'b0;
+    endtask
 
-  task automatic wait_core_ready(string where);
-    logic [31:0] status;
-    int          polls;
-    polls = 0;
-    do begin
-      read_reg(REG_STATUS, status);
-      polls++;
-    end while ((status[0] || status[2]) && polls < 40);
-    if (status[0] || status[2])
-      fail($sformatf("%s: STATUS 0x%08h, busy or core reset does not clear", where, status));
-  endtask
+    static function int tile_timeout(int tile);
+      int t;
+      t = case_tile(tile);
+      return 4000 + 4 * tile_symbols[t] + 40 * (tile_beat_count[t] + filler_count);
+    endfunction
 
-  task automatic wait_marker_waiting(int tile);
-    int waited;
-    waited = 0;
-    while (!marker_waiting && sb_tile >= 0 && waited < tile_timeout(tile)) begin
-      core_step();
-      waited++;
-    end
-    if (!marker_waiting) begin
-      fail($sformatf("tile %0d: marker not presented while ready was held low", tile));
-      end_run();
-    end
-  endtask
+    static task wait_tile_end(int tile, int scale = 1);
+      int waited;
+      int limit;
+      waited = 0;
+      limit  = scale * tile_timeout(tile);
+      while (sb_tile >= 0 && waited < limit) begin
+        core_step();
+        waited++;
+      end
+      if (sb_tile >= 0) begin
+        fail($sformatf("tile %0d: no marker after %0d cycles (%0d of %0d symbols, %0d beats taken)", tile,
+                       limit, sb_symbols, tile_symbols[case_tile(tile)], stream_last_taken + 1));
+        end_run();
+      end
+    endtask
 
-  task automatic wait_beats(int tile, int count);
-    int waited;
-    waited = 0;
-    while (sb_tile >= 0 && sb_beats < count && waited < tile_timeout(tile)) begin
-      core_step();
-      waited++;
-    end
-    if (sb_tile < 0 || sb_beats < count) begin
-      fail($sformatf("tile %0d: %0d symbol beats not seen before the reset point", tile, count));
-      end_run();
-    end
-  endtask
+    // After the marker: busy falls only once the tile is in IRQ_STATUS.
+    static task finish_tile(int tile, string where = "");
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [1:0]  bit_expected;
+      int          cause;
+      int          polls;
 
-  // The outcome follows the order in which the two were accepted.
-  task automatic meet_write_read(logic [11:0] address, logic [31:0] write_data, logic [31:0] old_value,
-                                 logic [31:0] new_value, logic [31:0] mask, int read_delay,
-                                 inout int meetings);
-    logic [31:0] data;
-    logic [31:0] expected;
-    logic [1:0]  response;
-    bit          write_done;
-    bit          read_done;
+      cause        = tile_cause[case_tile(tile)];
+      bit_expected = (cause != 0) ? 2'b10 : 2'b01;
 
-    cfg_step();
-    fork
-      axil_write(address, write_data, 4'hF, response, write_done, 1'b0);
+      polls = 0;
+      do begin
+        read_reg(REG_STATUS, status);
+        polls++;
+      end while (status[0] && polls < 40);
+      if (status[0])
+        fail($sformatf("tile %0d %s: STATUS.busy still 1 after the marker", tile, where));
+
+      read_reg(REG_IRQ_STATUS, value);
+      if (value[1:0] != bit_expected)
+        fail($sformatf("tile %0d %s: IRQ_STATUS %b, expected %b", tile, where, value[1:0], bit_expected));
+      if ((bit_expected & shadow_control) != 0)
+        wait_irq(1'b1, $sformatf("tile %0d end", tile));
+
+      if (cause != 0)
+        shadow_cause = cause;
+      read_expect(REG_ERROR_CAUSE, shadow_cause, 32'hF, $sformatf("after tile %0d", tile));
+
+      write_expect(REG_IRQ_STATUS, 32'h3, RESP_OKAY);
+      read_expect(REG_IRQ_STATUS, 0, 32'h3, $sformatf("after clearing tile %0d", tile));
+      wait_irq(1'b0, $sformatf("tile %0d clear", tile));
+      wait_idle($sformatf("tile %0d end", tile));
+    endtask
+
+    static task run_tile(int tile, int scale = 1);
+      start_tile(tile);
+      wait_tile_end(tile, scale);
+      finish_tile(tile);
+    endtask
+
+    // =========================================================================
+    // Resets
+    // =========================================================================
+
+    // Asserted at a clk_cfg drive point and held for whole clk_cfg cycles, so
+    // the release is also at a clk_cfg drive point. The stream restarts at a
+    // tile's first beat once tready is held low, so a beat is offered from the
+    // first cycle after release.
+    static task reset_pulse(bit core, bit cfg, int cfg_cycles = RESET_CFG_CYCLES, int restart_tile = -1);
+      int elapsed;
+      cfg_step();
+      if (core)
+        core_reset_n = 1'b0;
+      if (cfg)
+        cfg_reset_n = 1'b0;
+      core_steps(LOCAL_RESET_LATENCY + 1);
+      elapsed = LOCAL_RESET_LATENCY + 1;
+      if (core) begin
+        sb_abandon();
+        if (restart_tile >= 0) begin
+          stream_restart(tile_position(restart_tile));
+          elapsed += 2;
+        end
+      end
+      core_steps(2 * cfg_cycles - elapsed);
+      core_reset_n = 1'b1;
+      cfg_reset_n  = 1'b1;
+    endtask
+
+    // Inputs are random until the first reset, so each reset starts from an
+    // arbitrary state. Every reset is held for the minimum length.
+    static task power_up(string order, int first_stream_end);
+      stream_noise    = 1'b1;
+      ready_mode      = READY_RANDOM;
+      response_random = 1'b1;
+      repeat (24) begin
+        cfg_step();
+        axil_awaddr  = 12'(4 * $urandom_range(15));
+        axil_wdata   = $urandom;
+        axil_wstrb   = 4'($urandom);
+        axil_awvalid = 1'($urandom_range(1));
+        axil_wvalid  = 1'($urandom_range(1));
+        axil_araddr  = 12'(4 * $urandom_range(15));
+        axil_arvalid = 1'($urandom_range(1));
+      end
+      stream_noise    = 1'b0;
+      ready_mode      = READY_HIGH;
+      response_random = 1'b0;
+      axil_awvalid    = 1'b0;
+      axil_wvalid     = 1'b0;
+      axil_arvalid    = 1'b0;
+
+      case (order)
+        "core_first": begin
+          stream_end = first_stream_end;
+          reset_pulse(1'b1, 1'b0, RESET_CFG_CYCLES, 0);
+          cfg_steps(4);
+          reset_pulse(1'b0, 1'b1);
+        end
+        "cfg_first": begin
+          reset_pulse(1'b0, 1'b1);
+          cfg_steps(4);
+          stream_end = first_stream_end;
+          reset_pulse(1'b1, 1'b0, RESET_CFG_CYCLES, 0);
+        end
+        default: begin
+          stream_end = first_stream_end;
+          reset_pulse(1'b1, 1'b1, RESET_CFG_CYCLES, 0);
+        end
+      endcase
+      powered_up = 1'b1;
+
+      // access in the first cycle after release
       begin
-        if (read_delay > 0)
-          cfg_steps(read_delay);
-        axil_read(address, data, read_done, 1'b0);
+        logic [31:0] data;
+        bit          done;
+        axil_read(REG_ID, data, done, 1'b0);
+        if (!done || data != ID_VALUE)
+          fail($sformatf("ID read in the first cycle after reset: 0x%08h (done %0d)", data, done));
       end
-    join
+      wait_idle("power-up");
+      check_reset_values("after power-up");
+    endtask
 
-    if (!write_done || !read_done || response != RESP_OKAY) begin
-      fail($sformatf("write and read of 0x%03h: done %0d %0d, response %0d", address, write_done,
-                     read_done, response));
-      return;
-    end
-    if (read_accept_cycle == write_accept_cycle)
-      meetings++;
-    expected = (read_accept_cycle <= write_accept_cycle) ? old_value : new_value;
-    if ((data & mask) != (expected & mask))
-      fail($sformatf("write and read of 0x%03h accepted in cycles %0d and %0d: read 0x%08h, expected 0x%08h",
-                     address, write_accept_cycle, read_accept_cycle, data, expected));
-  endtask
+    // =========================================================================
+    // Test: workload
+    // =========================================================================
 
-  // ===========================================================================
-  // Test: control, registers and requests that meet
-  // ===========================================================================
+    static task fill_queue_check();
+      int quiet;
+      int waited;
+      quiet  = 0;
+      waited = 0;
+      while (quiet < 16 && waited < 600 && stream_last_taken + 1 < n_beats) begin
+        core_step();
+        waited++;
+        quiet = (s_axis_tvalid && !s_axis_tready) ? quiet + 1 : 0;
+      end
+      if (n_beats >= 68) begin
+        if (bench_count[CNT_BEAT] < 64 || bench_count[CNT_BEAT] > 68)
+          fail($sformatf("%0d beats accepted with no tile active, expected 64 to 68", bench_count[CNT_BEAT]));
+      end
+      else if (bench_count[CNT_BEAT] != n_beats) begin
+        fail($sformatf("%0d of %0d beats accepted with no tile active", bench_count[CNT_BEAT], n_beats));
+      end
+      note($sformatf("%0d beats queued before the first start", bench_count[CNT_BEAT]));
+      check_counters("queue filled, no tile");
+      read_expect(REG_STATUS, 32'h2, 32'h7, "with beats queued and no tile");
+      if (!idle)
+        fail("idle is 0 with beats queued and no tile");
+    endtask
 
-  // The tile's marker is released at a sweep of offsets around a clearing
-  // write of IRQ_STATUS. Once the marker comes late enough, the new done bit
-  // must survive the write, and it must survive at every later offset.
-  task automatic clear_sweep(inout int tile);
-    logic [31:0] value;
-    logic [1:0]  response;
-    bit          done;
-    bit          status_set;
-    int          offsets[$];
-    int          results[$];
-    int          zeros;
-    int          ones;
+    static task test_workload();
+      real symbols_per_cycle;
+      real tile_rate;
+      real idle_start;
+      real load_start;
+      real load_end;
+      int  longest;
 
-    configure(2'b00);
-    status_set = 1'b0;
-    for (int a = 0; a < 18; a++) begin
-      if (!status_set) begin
+      power_up("together", n_beats);
+      configure(2'b11);
+      fill_queue_check();
+
+      // The load window spans the symbols of the longest tile, so that no
+      // register access between tiles dilutes it.
+      longest = -1;
+      for (int t = 0; t < n_tiles; t++) begin
+        run_tile(t);
+        if (longest < 0 || tile_symbols[t] > tile_symbols[longest]) begin
+          longest    = t;
+          load_start = tile_first_time;
+          load_end   = tile_last_time;
+        end
+      end
+
+      check_counters("after the workload");
+      check_case_totals();
+
+      if (figure_blocks == 0) begin
+        fail("no qualifying block in the workload case");
+      end
+      else begin
+        symbols_per_cycle = real'(figure_sum_symbols) / real'(figure_sum_cycles);
+        tile_rate         = real'(tile_sum_symbols) / real'(tile_sum_cycles);
+        note($sformatf("%0d qualifying blocks, %0d symbols in %0d cycles", figure_blocks,
+                       figure_sum_symbols, figure_sum_cycles));
+        $display("FIGURE symbols_per_cycle %0.4f", symbols_per_cycle);
+        $display("FIGURE tile_symbols_per_cycle %0.4f", tile_rate);
+      end
+      $display("FIGURE load_start_ns %0.1f", load_start);
+      $display("FIGURE load_end_ns %0.1f", load_end);
+
+      // idle with clocks running
+      core_steps(160);
+      idle_start = $realtime;
+      $display("FIGURE idle_start_ns %0.1f", idle_start);
+      while ($realtime < idle_start + 3000.0) begin
+        core_step();
+        if (!idle)
+          fail("idle fell with no tile");
+      end
+      $display("FIGURE idle_end_ns %0.1f", $realtime);
+      check_counters("after the idle window");
+    endtask
+
+    // =========================================================================
+    // Test: every tile of a case, in order
+    // =========================================================================
+
+    static task test_sequence();
+      int long_tile;
+
+      // The first tile that fails in a block header is made long: its last beat
+      // loses tlast and random beats follow, past the queue's depth. No bit
+      // after its data is read before the error, so the model's output stands.
+      long_tile = -1;
+      for (int t = 0; t < n_tiles && long_tile < 0; t++)
+        if (tile_cause[t] inside {1, 2, 4, 5, 7}) begin
+          long_tile       = t;
+          filler_position = tile_position(t) + tile_beat_count[t] - 1;
+          filler_count    = FILLER_BEATS;
+          note($sformatf("tile %0d (cause %0d) gets %0d beats after its data", t, tile_cause[t],
+                         filler_count));
+        end
+
+      power_up("together", n_beats);
+      configure(2'b11);
+      for (int t = 0; t < n_tiles; t++) begin
+        run_tile(t);
+        if (t % 3 == 2)
+          check_counters($sformatf("after tile %0d", t));
+      end
+      check_counters("after the case");
+      check_case_totals();
+      if (long_tile >= 0 && filler_taken != filler_count)
+        fail($sformatf("%0d of %0d beats after the data of tile %0d taken", filler_taken, filler_count,
+                       long_tile));
+    endtask
+
+    // =========================================================================
+    // Test: random ready patterns
+    // =========================================================================
+
+    static task test_random();
+      logic [31:0] value;
+      logic [11:0] address;
+      int          markers;
+      int          reads;
+
+      power_up("together", n_beats);
+      configure(2'b11);
+      ready_mode      = READY_RANDOM;
+      response_random = 1'b1;
+      stream_gap_pct  = 15;
+      reads           = 0;
+
+      for (int t = 0; t < n_tiles; t++) begin
+        markers = markers_seen;
+        start_tile(t);
+
+        // counters and STATUS while the tile runs
+        while (sb_tile >= 0) begin
+          cfg_steps($urandom_range(2, 30));
+          case ($urandom_range(3))
+            0: address = REG_SYMBOL_COUNT;
+            1: address = REG_BEAT_COUNT;
+            2: address = REG_STALL_COUNT;
+            default: address = REG_STATUS;
+          endcase
+          read_reg(address, value);
+          reads++;
+          if (address == REG_STATUS) begin
+            if (read_snap_markers == markers && (!value[0] || value[1]))
+              fail($sformatf("tile %0d running: STATUS 0x%08h, expected busy 1 and idle 0", t, value));
+          end
+          else begin
+            check_counter_read(address, value, $sformatf("tile %0d running", t));
+          end
+          if (cycle - start_cycle > 4 * tile_timeout(t))
+            wait_tile_end(t, 4);
+        end
+        finish_tile(t);
+      end
+
+      note($sformatf("%0d reads while tiles ran; %0d stall cycles", reads, bench_count[CNT_STALL]));
+      check_counters("after the case");
+      check_case_totals();
+      if (write_accepts != write_responses || read_accepts != read_responses)
+        fail($sformatf("responses: %0d writes accepted, %0d answered; %0d reads accepted, %0d answered",
+                       write_accepts, write_responses, read_accepts, read_responses));
+    endtask
+
+    // =========================================================================
+    // Test: stream starvation
+    // =========================================================================
+
+    static task test_starve();
+      int tile;
+      int waited;
+      int quiet;
+      int queued;
+
+      power_up("together", 0);
+      configure(2'b11);
+
+      // start before the first beat arrives
+      start_tile(0);
+      cfg_steps(300);
+      if (sb_beats != 0)
+        fail("symbols before the tile's first beat arrived");
+      read_expect(REG_STATUS, 32'h1, 32'h3, "tile started with no data");
+      if (idle)
+        fail("idle is 1 while a started tile waits for data");
+
+      // gaps, and long pauses inside the tiles
+      stream_end     = n_beats;
+      stream_gap_pct = 50;
+      starve_period  = 900;
+      starve_length  = 300;
+      wait_tile_end(0, 4);
+      finish_tile(0);
+
+      for (int t = 1; t < n_tiles; t++) begin
+        stream_gap_pct = (t % 2 == 1) ? 80 : 30;
+        start_tile(t);
+        wait_tile_end(t, 6);
+        finish_tile(t);
+      end
+      check_counters("after the case");
+      check_case_totals();
+
+      // A tile's beats arrive only after the tile before it has ended: long
+      // after, with the queue gate closed, then at 0 to 22 cycles after the
+      // marker, while the pipeline drains. START follows once all are queued,
+      // or the queue is full.
+      stream_gap_pct = 0;
+      starve_period  = 0;
+      for (int step = 0; step <= 12; step++) begin
+        tile = n_tiles + step;
+        if (step == 0)
+          core_steps(400);
+        else
+          core_steps(2 * (step - 1));
+        stream_end = tile_position(tile + 1);
+        waited = 0;
+        quiet  = 0;
+        while (stream_last_taken + 1 < stream_end && quiet < 16 && waited < 400) begin
+          core_step();
+          waited++;
+          quiet = (s_axis_tvalid && !s_axis_tready) ? quiet + 1 : 0;
+        end
+        queued = stream_last_taken + 1 - tile_position(tile);
+        if (queued < tile_beat_count[case_tile(tile)] && queued < 64)
+          fail($sformatf("tile %0d: %0d of %0d beats queued with no tile active", tile, queued,
+                         tile_beat_count[case_tile(tile)]));
+        if (step > 0)
+          finish_tile(tile - 1);
+        read_expect(REG_STATUS, 32'h2, 32'h7, "with a tile queued and not started");
+        if (!idle)
+          fail("idle is 0 with a tile queued and not started");
         start_tile(tile);
         wait_tile_end(tile);
-        wait_core_ready("before a clearing write");
+      end
+      finish_tile(tile);
+      check_counters("after the tiles queued before their start");
+    endtask
+
+    // =========================================================================
+    // Helpers for the control and reset tests
+    // =========================================================================
+
+    static task wait_core_ready(string where);
+      logic [31:0] status;
+      int          polls;
+      polls = 0;
+      do begin
+        read_reg(REG_STATUS, status);
+        polls++;
+      end while ((status[0] || status[2]) && polls < 40);
+      if (status[0] || status[2])
+        fail($sformatf("%s: STATUS 0x%08h, busy or core reset does not clear", where, status));
+    endtask
+
+    static task wait_marker_waiting(int tile);
+      int waited;
+      waited = 0;
+      while (!marker_waiting && sb_tile >= 0 && waited < tile_timeout(tile)) begin
+        core_step();
+        waited++;
+      end
+      if (!marker_waiting) begin
+        fail($sformatf("tile %0d: marker not presented while ready was held low", tile));
+        end_run();
+      end
+    endtask
+
+    static task wait_beat_waiting(int tile);
+      int waited;
+      waited = 0;
+      while (!previous_waiting && sb_tile >= 0 && waited < tile_timeout(tile)) begin
+        core_step();
+        waited++;
+      end
+      if (!previous_waiting) begin
+        fail($sformatf("tile %0d: no beat presented while ready was held low", tile));
+        end_run();
+      end
+    endtask
+
+    static task wait_beats(int tile, int count);
+      int waited;
+      waited = 0;
+      while (sb_tile >= 0 && sb_beats < count && waited < tile_timeout(tile)) begin
+        core_step();
+        waited++;
+      end
+      if (sb_tile < 0 || sb_beats < count) begin
+        fail($sformatf("tile %0d: %0d symbol beats not seen before the reset point", tile, count));
+        end_run();
+      end
+    endtask
+
+    // The outcome follows the order in which the two were accepted. A
+    // negative delay holds back the write instead of the read.
+    static task meet_write_read(logic [11:0] address, logic [31:0] write_data, logic [31:0] old_value,
+                                logic [31:0] new_value, logic [31:0] mask, int read_delay,
+                                inout int meetings);
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic [1:0]  response;
+      bit          write_done;
+      bit          read_done;
+
+      cfg_step();
+      fork
+        begin
+          if (read_delay < 0)
+            cfg_steps(-read_delay);
+          axil_write(address, write_data, 4'hF, response, write_done, 1'b0);
+        end
+        begin
+          if (read_delay > 0)
+            cfg_steps(read_delay);
+          axil_read(address, data, read_done, 1'b0);
+        end
+      join
+
+      if (!write_done || !read_done || response != RESP_OKAY) begin
+        fail($sformatf("write and read of 0x%03h: done %0d %0d, response %0d", address, write_done,
+                       read_done, response));
+        return;
+      end
+      if (read_accept_cycle == write_accept_cycle)
+        meetings++;
+      expected = (read_accept_cycle <= write_accept_cycle) ? old_value : new_value;
+      if ((data & mask) != (expected & mask))
+        fail($sformatf("write and read of 0x%03h accepted in cycles %0d and %0d: read 0x%08h, expected 0x%08h",
+                       address, write_accept_cycle, read_accept_cycle, data, expected));
+    endtask
+
+    // =========================================================================
+    // Test: control, registers and requests that meet
+    // =========================================================================
+
+    // The tile's marker is released at a sweep of offsets around a clearing
+    // write of IRQ_STATUS. Once the marker comes late enough, the new done bit
+    // must survive the write, and it must survive at every later offset.
+    static task clear_sweep(inout int tile);
+      logic [31:0] value;
+      logic [1:0]  response;
+      bit          done;
+      bit          status_set;
+      int          offsets[$];
+      int          results[$];
+      int          zeros;
+      int          ones;
+
+      configure(2'b00);
+      status_set = 1'b0;
+      for (int a = 0; a < 18; a++) begin
+        if (!status_set) begin
+          start_tile(tile);
+          wait_tile_end(tile);
+          wait_core_ready("before a clearing write");
+          tile++;
+        end
+
+        hold_marker = 1'b1;
+        start_tile(tile);
+        wait_marker_waiting(tile);
+        cfg_step();
+        fork
+          begin
+            core_steps(a);
+            hold_marker = 1'b0;
+          end
+          begin
+            cfg_steps(6);
+            axil_write(REG_IRQ_STATUS, 32'h1, 4'hF, response, done, 1'b0);
+            if (!done || response != RESP_OKAY)
+              fail("clearing write of IRQ_STATUS failed");
+          end
+        join
+        wait_tile_end(tile);
+        wait_core_ready("after a clearing write");
+        read_reg(REG_IRQ_STATUS, value);
+        if (value[1])
+          fail("IRQ_STATUS error bit set by a good tile");
+        offsets.push_back(marker_cycle - write_accept_cycle);
+        results.push_back(int'(value[0]));
+        status_set = value[0];
         tile++;
       end
 
+      zeros = 0;
+      ones  = 0;
+      for (int i = 0; i < offsets.size(); i++) begin
+        if (results[i] != 0)
+          ones++;
+        else
+          zeros++;
+        for (int j = 0; j < offsets.size(); j++)
+          if (offsets[i] < offsets[j] && results[i] > results[j])
+            fail($sformatf("IRQ_STATUS clear: marker %0d cycles after the write leaves %0d, %0d cycles after leaves %0d",
+                           offsets[i], results[i], offsets[j], results[j]));
+          else if (offsets[i] == offsets[j] && results[i] != results[j])
+            fail($sformatf("IRQ_STATUS clear: two outcomes at offset %0d", offsets[i]));
+      end
+      note($sformatf("IRQ_STATUS clear sweep: marker-to-write offsets %0d to %0d, %0d cleared, %0d kept",
+                     offsets[0], offsets[offsets.size() - 1], zeros, ones));
+      if (zeros == 0 || ones == 0)
+        fail("IRQ_STATUS clear sweep did not cross the tile's recording cycle");
+      write_expect(REG_IRQ_STATUS, 32'h3, RESP_OKAY);
+    endtask
+
+    static task test_control();
+      logic [31:0] value;
+      logic [1:0]  response;
+      bit          done;
+      int          meetings;
+      int          irq_meetings;
+      int          markers;
+      int          tile;
+      logic [31:0] control_values[5] = '{32'h2, 32'h1, 32'h3, 32'h0, 32'h2};
+      int          meet_delays[5]    = '{0, 1, -1, 2, -2};
+      logic [31:0] old_control;
+
+      power_up("together", 0);
+
+      // unmapped addresses, address bits 1:0 and strobes
+      read_expect(12'h018, 0, '1, "unmapped");
+      read_expect(12'h01C, 0, '1, "unmapped");
+      read_expect(12'h038, 0, '1, "unmapped");
+      read_expect(12'h400, 0, '1, "unmapped");
+      read_expect(12'hFFC, 0, '1, "unmapped");
+      write_expect(12'h01C, 32'hFFFF_FFFF, RESP_OKAY);
+      write_expect(12'hFFC, 32'hFFFF_FFFF, RESP_OKAY);
+      read_expect(12'h01C, 0, '1, "unmapped after a write");
+      read_expect(12'h003, ID_VALUE, '1, "with address bits 1:0 set");
+      write_expect(REG_CONTROL, 32'h3, RESP_OKAY, 4'h0);
+      read_expect(REG_CONTROL, 0, 32'h3, "after a write with no strobe");
+      write_expect(REG_CONTROL, 32'h3, RESP_OKAY, 4'hE);
+      read_expect(REG_CONTROL, 0, 32'h3, "after a write without byte 0");
+      write_expect(12'h006, 32'h2, RESP_OKAY, 4'h1);
+      read_expect(REG_CONTROL, 32'h2, 32'h3, "after a write with address bits 1:0 set");
+      write_expect(REG_CONTROL, 0, RESP_OKAY);
+      check_reset_values("after the register checks");
+
+      // starts with no effect
+      write_expect(REG_START, 32'hFFFF_FFFE, RESP_OKAY);
+      write_expect(REG_START, 32'h1, RESP_OKAY, 4'h0);
+      write_expect(REG_START, 32'h1, RESP_OKAY, 4'hE);
+      cfg_steps(40);
+      read_expect(REG_STATUS, 32'h2, 32'h7, "after starts with no effect");
+
+      // beats queued before the start
+      stream_end = n_beats;
+      core_steps(200);
+      if (bench_count[CNT_BEAT] != n_beats)
+        fail($sformatf("%0d of %0d beats queued with no tile", bench_count[CNT_BEAT], n_beats));
+      if (!idle)
+        fail("idle is 0 with beats queued and no tile");
+      read_expect(REG_STATUS, 32'h2, 32'h7, "with beats queued and no tile");
+      check_counters("beats queued, no tile");
+      stream_end = 1 << 30;
+
+      // write and read of CONTROL in one cycle
+      meetings    = 0;
+      old_control = 0;
+      for (int i = 0; i < 5; i++) begin
+        meet_write_read(REG_CONTROL, control_values[i], old_control, control_values[i], 32'h3,
+                        meet_delays[i], meetings);
+        old_control = control_values[i];
+      end
+      if (meetings == 0)
+        fail("no write and read of CONTROL were accepted in the same cycle");
+      configure(2'b01);
+
+      // START while busy
+      tile    = 0;
+      markers = markers_seen;
+      start_tile(tile);
+      axil_write(REG_START, 32'h1, 4'hF, response, done);
+      if (!done)
+        fail("START while busy: no response");
+      else if (write_snap_markers == markers && response != RESP_SLVERR)
+        fail($sformatf("START while busy: response %0d, expected SLVERR", response));
+      wait_tile_end(tile);
+      finish_tile(tile);
+      tile++;
+      core_steps(400);
+      read_expect(REG_STATUS, 32'h2, 32'h7, "after a refused start");
+
+      // marker held across the tile end
+      hold_marker = 1'b1;
+      start_tile(tile);
+      wait_marker_waiting(tile);
+      core_steps(40);
+      if (!marker_waiting)
+        fail("marker did not hold while ready was low");
+      read_expect(REG_STATUS, 32'h1, 32'h3, "with the marker waiting");
+      read_expect(REG_IRQ_STATUS, 0, 32'h3, "with the marker waiting");
+      if (irq || idle)
+        fail($sformatf("irq %0d idle %0d with the marker waiting", irq, idle));
+      hold_marker = 1'b0;
+      wait_tile_end(tile);
+      finish_tile(tile);
+      tile++;
+
+      // ready low from two beats before the tile end until well after it
+      hold_marker = 1'b1;
+      hold_margin = 2;
+      start_tile(tile);
+      wait_beat_waiting(tile);
+      core_steps(300);
+      if (!previous_waiting)
+        fail("symbol beat did not hold while ready was low across the tile end");
+      read_expect(REG_STATUS, 32'h1, 32'h3, "with ready low across the tile end");
+      read_expect(REG_IRQ_STATUS, 0, 32'h3, "with ready low across the tile end");
+      if (irq || idle)
+        fail($sformatf("irq %0d idle %0d with ready low across the tile end", irq, idle));
+      hold_marker = 1'b0;
+      hold_margin = 0;
+      wait_tile_end(tile);
+      finish_tile(tile);
+      tile++;
+
+      // interrupt enables
+      configure(2'b00);
+      start_tile(tile);
+      wait_tile_end(tile);
+      wait_core_ready("tile end with interrupts disabled");
+      read_expect(REG_IRQ_STATUS, 32'h1, 32'h3, "tile end with interrupts disabled");
+      cfg_steps(6);
+      if (irq)
+        fail("irq with interrupts disabled");
+      write_expect(REG_CONTROL, 32'h2, RESP_OKAY);
+      cfg_steps(6);
+      if (irq)
+        fail("irq from the done bit with only the error enable set");
+      write_expect(REG_CONTROL, 32'h1, RESP_OKAY);
+      wait_irq(1'b1, "done enable set");
+      write_expect(REG_CONTROL, 32'h0, RESP_OKAY);
+      wait_irq(1'b0, "done enable cleared");
+      write_expect(REG_CONTROL, 32'h3, RESP_OKAY);
+      wait_irq(1'b1, "both enables set");
+
+      // clear and read IRQ_STATUS in one cycle, with another tile to set the
+      // done bit again while they have not met
+      irq_meetings = 0;
+      for (int i = 0; i < 3 && irq_meetings == 0; i++) begin
+        if (i > 0) begin
+          tile++;
+          start_tile(tile);
+          wait_tile_end(tile);
+          wait_core_ready("before another clear and read");
+        end
+        meet_write_read(REG_IRQ_STATUS, 32'h1, 32'h1, 32'h0, 32'h3, meet_delays[i], irq_meetings);
+      end
+      if (irq_meetings == 0)
+        fail("no write and read of IRQ_STATUS were accepted in the same cycle");
+      wait_irq(1'b0, "IRQ_STATUS cleared");
+      read_expect(REG_IRQ_STATUS, 0, 32'h3, "after clearing");
+      wait_idle("after the enable checks");
+      tile++;
+      note($sformatf("writes and reads accepted in the same cycle: %0d of CONTROL, %0d of IRQ_STATUS",
+                     meetings, irq_meetings));
+
+      clear_sweep(tile);
+      check_counters("after the control checks");
+    endtask
+
+    // =========================================================================
+    // Test: core reset alone and both resets in mid-traffic
+    // =========================================================================
+
+    static task test_reset_core();
+      logic [31:0] value;
+      logic [1:0]  response;
+      bit          done;
+      int          big;
+      int          depth;
+
+      big = 0;
+      for (int t = 1; t < n_tiles; t++)
+        if (tile_symbols[t] > tile_symbols[big])
+          big = t;
+      depth = (tile_marker_expect[big] - tile_first_expect[big]) / 3 + 1;
+
+      power_up("core_first", 1 << 30);
+      configure(2'b11);
+      run_tile(0);
+
+      // core reset after a finished tile repeats nothing
+      reset_pulse(1'b1, 1'b0, RESET_CFG_CYCLES, big);
+      axil_read(REG_STATUS, value, done, 1'b0);
+      if (!done || value[0])
+        fail($sformatf("STATUS read in the first cycle after core reset: 0x%08h", value));
+      core_steps(1500);
+      wait_core_ready("after a core reset with no tile");
+      check_counters("after a core reset with no tile");
+
+      // long core reset in mid-traffic, with register checks during it
+      start_tile(big);
+      wait_beats(big, depth);
+      cfg_step();
+      core_reset_n = 1'b0;
+      core_steps(LOCAL_RESET_LATENCY + 1);
+      sb_abandon();
+      stream_restart(tile_position(big));
+      cfg_steps(8);
+      read_expect(REG_STATUS, 32'h4, 32'h7, "during core reset");
+      check_counters_zero("during core reset");
+      write_expect(REG_START, 32'h1, RESP_SLVERR);
+      cfg_steps(2);
+      core_reset_n = 1'b1;
+
+      // start in the first cycle after release: refused or taken, never lost
+      sb_expect(big);
+      axil_write(REG_START, 32'h1, 4'hF, response, done, 1'b0);
+      if (!done) begin
+        fail("START in the first cycle after core reset: no response");
+      end
+      else if (response == RESP_SLVERR) begin
+        note("START in the first cycle after core reset release was refused");
+        wait_core_ready("after core reset");
+        start_expect_ok = 1'b1;
+        write_expect(REG_START, 32'h1, RESP_OKAY);
+        start_expect_ok = 1'b0;
+      end
+      else begin
+        note("START in the first cycle after core reset release was taken");
+      end
+      wait_tile_end(big);
+      finish_tile(big);
+      check_counters("after the tile that followed a core reset");
+
+      // minimum-length core reset in mid-traffic, random ready
+      ready_mode = READY_RANDOM;
+      reset_pulse(1'b1, 1'b0, RESET_CFG_CYCLES, big);
+      wait_core_ready("before the random-ready tile");
+      start_tile(big);
+      wait_beats(big, depth);
+      reset_pulse(1'b1, 1'b0, RESET_CFG_CYCLES, big);
+      axil_read(REG_STATUS, value, done, 1'b0);
+      if (!done || value[0])
+        fail($sformatf("STATUS read in the first cycle after core reset: 0x%08h", value));
+      wait_core_ready("after a minimum core reset");
+      run_tile(big, 4);
+      ready_mode = READY_HIGH;
+
+      // both resets together in mid-traffic
+      reset_pulse(1'b1, 1'b0, RESET_CFG_CYCLES, big);
+      wait_core_ready("before the two-reset tile");
+      start_tile(big);
+      wait_beats(big, depth);
+      reset_pulse(1'b1, 1'b1, RESET_CFG_CYCLES, big);
+      axil_read(REG_ID, value, done, 1'b0);
+      if (!done || value != ID_VALUE)
+        fail($sformatf("ID read in the first cycle after both resets: 0x%08h", value));
+      core_steps(400);
+      wait_core_ready("after both resets");
+      read_expect(REG_CONTROL, 0, 32'h3, "after both resets");
+      read_expect(REG_IRQ_STATUS, 0, 32'h3, "after both resets");
+      check_counters("after both resets");
+      configure(2'b11);
+      run_tile(big);
+      check_counters("at the end");
+    endtask
+
+    // =========================================================================
+    // Test: cfg reset alone
+    // =========================================================================
+
+    static task test_reset_cfg();
+      logic [31:0] value;
+      bit          done;
+      int          tile;
+      int          waited;
+
+      power_up("cfg_first", 1 << 30);
+      configure(2'b11);
+      run_tile(0);
+      tile = 1;
+
+      // cfg reset after a finished tile creates no start
+      reset_pulse(1'b0, 1'b1);
+      axil_read(REG_CONTROL, value, done, 1'b0);
+      if (!done || value[1:0] != 0)
+        fail($sformatf("CONTROL read in the first cycle after cfg reset: 0x%08h", value));
+      core_steps(1500);
+      read_expect(REG_STATUS, 32'h2, 32'h7, "after a cfg reset with no tile");
+      read_expect(REG_IRQ_STATUS, 0, 32'h3, "after a cfg reset");
+      read_expect(REG_ERROR_CAUSE, 0, 32'hF, "after a cfg reset");
+      check_counters("after a cfg reset");
+      configure(2'b11);
+
+      // tiles without enough beats for a mid-traffic reset run first
+      while (tile_marker_expect[case_tile(tile)] - tile_first_expect[case_tile(tile)] < 4) begin
+        run_tile(tile);
+        tile++;
+      end
+
+      // cfg reset in mid-traffic: the tile goes on, a read offered during reset waits
+      start_tile(tile);
+      wait_beats(tile, 2);
+      cfg_step();
+      cfg_reset_n = 1'b0;
+      fork
+        begin
+          cfg_steps(3);
+          axil_read(REG_CONTROL, value, done, 1'b0, 1'b0);
+        end
+        begin
+          cfg_steps(RESET_CFG_CYCLES);
+          cfg_reset_n = 1'b1;
+        end
+      join
+      if (!done || value[1:0] != 0)
+        fail($sformatf("CONTROL read offered during cfg reset: 0x%08h (done %0d)", value, done));
+      wait_tile_end(tile);
+      finish_tile(tile, "after a cfg reset");
+      core_steps(1500);
+      read_expect(REG_STATUS, 32'h2, 32'h7, "after the tile that crossed a cfg reset");
+      configure(2'b11);
+      tile++;
+
+      // tile end inside a long cfg reset is not recorded
       hold_marker = 1'b1;
       start_tile(tile);
       wait_marker_waiting(tile);
       cfg_step();
-      fork
-        begin
-          core_steps(a);
-          hold_marker = 1'b0;
-        end
-        begin
-          cfg_steps(6);
-          axil_write(REG_IRQ_STATUS, 32'h1, 4'hF, response, done, 1'b0);
-          if (!done || response != RESP_OKAY)
-            fail("clearing write of IRQ_STATUS failed");
-        end
-      join
-      wait_tile_end(tile);
-      wait_core_ready("after a clearing write");
-      read_reg(REG_IRQ_STATUS, value);
-      if (value[1])
-        fail("IRQ_STATUS error bit set by a good tile");
-      offsets.push_back(marker_cycle - write_accept_cycle);
-      results.push_back(int'(value[0]));
-      status_set = value[0];
+      cfg_reset_n = 1'b0;
+      cfg_steps(6);
+      hold_marker = 1'b0;
+      waited = 0;
+      while (sb_tile >= 0 && waited < 40) begin
+        core_step();
+        waited++;
+      end
+      if (sb_tile >= 0)
+        fail("marker not taken during cfg reset");
+      cfg_steps(20);
+      cfg_reset_n = 1'b1;
+      axil_read(REG_IRQ_STATUS, value, done, 1'b0);
+      if (!done || value[1:0] != 0)
+        fail($sformatf("IRQ_STATUS after a tile ended in cfg reset: 0x%08h", value));
+      wait_idle("after a tile ended in cfg reset");
+      read_expect(REG_STATUS, 32'h2, 32'h7, "after a tile ended in cfg reset");
+      if (irq)
+        fail("irq after a tile ended in cfg reset");
       tile++;
-    end
 
-    zeros = 0;
-    ones  = 0;
-    for (int i = 0; i < offsets.size(); i++) begin
-      if (results[i] != 0)
-        ones++;
-      else
-        zeros++;
-      for (int j = 0; j < offsets.size(); j++)
-        if (offsets[i] < offsets[j] && results[i] > results[j])
-          fail($sformatf("IRQ_STATUS clear: marker %0d cycles after the write leaves %0d, %0d cycles after leaves %0d",
-                         offsets[i], results[i], offsets[j], results[j]));
-        else if (offsets[i] == offsets[j] && results[i] != results[j])
-          fail($sformatf("IRQ_STATUS clear: two outcomes at offset %0d", offsets[i]));
-    end
-    note($sformatf("IRQ_STATUS clear sweep: marker-to-write offsets %0d to %0d, %0d cleared, %0d kept",
-                   offsets.min()[0], offsets.max()[0], zeros, ones));
-    if (zeros == 0 || ones == 0)
-      fail("IRQ_STATUS clear sweep did not cross the tile's recording cycle");
-    write_expect(REG_IRQ_STATUS, 32'h3, RESP_OKAY);
-  endtask
+      configure(2'b11);
+      run_tile(tile);
+      check_counters("at the end");
+    endtask
 
-  task automatic test_control();
-    logic [31:0] value;
-    logic [1:0]  response;
-    bit          done;
-    int          meetings;
-    int          markers;
-    int          tile;
-    logic [31:0] control_values[3] = '{32'h2, 32'h1, 32'h3};
-    logic [31:0] old_control;
+    // =========================================================================
+    // Test: resets in each cycle of a tile's completion
+    // =========================================================================
 
-    power_up("together", 0);
+    // The held marker is released some cycles before or after a reset is
+    // asserted, at any clk_core phase. A tile whose marker was taken before a
+    // core reset alone is recorded once the reset comes late enough; a cfg
+    // reset clears the record; an abandoned tile is never recorded.
+    static task test_reset_done();
+      logic [31:0] value;
+      bit          done;
+      bit          core;
+      bit          cfg;
+      bit          taken;
+      int          tile;
+      int          markers;
+      int          results[$];
+      int          recorded;
 
-    // unmapped addresses, address bits 1:0 and strobes
-    read_expect(12'h018, 0, '1, "unmapped");
-    read_expect(12'h01C, 0, '1, "unmapped");
-    read_expect(12'h038, 0, '1, "unmapped");
-    read_expect(12'h400, 0, '1, "unmapped");
-    read_expect(12'hFFC, 0, '1, "unmapped");
-    write_expect(12'h01C, 32'hFFFF_FFFF, RESP_OKAY);
-    write_expect(12'hFFC, 32'hFFFF_FFFF, RESP_OKAY);
-    read_expect(12'h01C, 0, '1, "unmapped after a write");
-    read_expect(12'h003, ID_VALUE, '1, "with address bits 1:0 set");
-    write_expect(REG_CONTROL, 32'h3, RESP_OKAY, 4'h0);
-    read_expect(REG_CONTROL, 0, 32'h3, "after a write with no strobe");
-    write_expect(REG_CONTROL, 32'h3, RESP_OKAY, 4'hE);
-    read_expect(REG_CONTROL, 0, 32'h3, "after a write without byte 0");
-    write_expect(12'h006, 32'h2, RESP_OKAY, 4'h1);
-    read_expect(REG_CONTROL, 32'h2, 32'h3, "after a write with address bits 1:0 set");
-    write_expect(REG_CONTROL, 0, RESP_OKAY);
-    check_reset_values("after the register checks");
-
-    // starts with no effect
-    write_expect(REG_START, 32'hFFFF_FFFE, RESP_OKAY);
-    write_expect(REG_START, 32'h1, RESP_OKAY, 4'h0);
-    write_expect(REG_START, 32'h1, RESP_OKAY, 4'hE);
-    cfg_steps(40);
-    read_expect(REG_STATUS, 32'h2, 32'h7, "after starts with no effect");
-
-    // beats queued before the start
-    stream_end = n_beats;
-    core_steps(200);
-    if (bench_count[CNT_BEAT] != n_beats)
-      fail($sformatf("%0d of %0d beats queued with no tile", bench_count[CNT_BEAT], n_beats));
-    if (!idle)
-      fail("idle is 0 with beats queued and no tile");
-    read_expect(REG_STATUS, 32'h2, 32'h7, "with beats queued and no tile");
-    check_counters("beats queued, no tile");
-    stream_end = 1 << 30;
-
-    // write and read of CONTROL in one cycle
-    meetings    = 0;
-    old_control = 0;
-    for (int delay = 0; delay < 3; delay++) begin
-      meet_write_read(REG_CONTROL, control_values[delay], old_control, control_values[delay], 32'h3,
-                      delay, meetings);
-      old_control = control_values[delay];
-    end
-    configure(2'b01);
-
-    // START while busy
-    tile    = 0;
-    markers = markers_seen;
-    start_tile(tile);
-    axil_write(REG_START, 32'h1, 4'hF, response, done);
-    if (!done)
-      fail("START while busy: no response");
-    else if (write_snap_markers == markers && response != RESP_SLVERR)
-      fail($sformatf("START while busy: response %0d, expected SLVERR", response));
-    wait_tile_end(tile);
-    finish_tile(tile);
-    tile++;
-    core_steps(400);
-    read_expect(REG_STATUS, 32'h2, 32'h7, "after a refused start");
-
-    // marker held across the tile end
-    hold_marker = 1'b1;
-    start_tile(tile);
-    wait_marker_waiting(tile);
-    core_steps(40);
-    if (!marker_waiting)
-      fail("marker did not hold while ready was low");
-    read_expect(REG_STATUS, 32'h1, 32'h3, "with the marker waiting");
-    read_expect(REG_IRQ_STATUS, 0, 32'h3, "with the marker waiting");
-    if (irq || idle)
-      fail($sformatf("irq %0d idle %0d with the marker waiting", irq, idle));
-    hold_marker = 1'b0;
-    wait_tile_end(tile);
-    finish_tile(tile);
-    tile++;
-
-    // interrupt enables
-    configure(2'b00);
-    start_tile(tile);
-    wait_tile_end(tile);
-    wait_core_ready("tile end with interrupts disabled");
-    read_expect(REG_IRQ_STATUS, 32'h1, 32'h3, "tile end with interrupts disabled");
-    cfg_steps(6);
-    if (irq)
-      fail("irq with interrupts disabled");
-    write_expect(REG_CONTROL, 32'h2, RESP_OKAY);
-    cfg_steps(6);
-    if (irq)
-      fail("irq from the done bit with only the error enable set");
-    write_expect(REG_CONTROL, 32'h1, RESP_OKAY);
-    wait_irq(1'b1, "done enable set");
-    write_expect(REG_CONTROL, 32'h0, RESP_OKAY);
-    wait_irq(1'b0, "done enable cleared");
-    write_expect(REG_CONTROL, 32'h3, RESP_OKAY);
-    wait_irq(1'b1, "both enables set");
-
-    // clear and read IRQ_STATUS in one cycle
-    meet_write_read(REG_IRQ_STATUS, 32'h1, 32'h1, 32'h0, 32'h3, 0, meetings);
-    wait_irq(1'b0, "IRQ_STATUS cleared");
-    read_expect(REG_IRQ_STATUS, 0, 32'h3, "after clearing");
-    wait_idle("after the enable checks");
-    tile++;
-
-    if (meetings == 0)
-      note("no write and read of one register were accepted in the same cycle");
-    else
-      note($sformatf("%0d writes and reads of one register accepted in the same cycle", meetings));
-
-    clear_sweep(tile);
-    check_counters("after the control checks");
-  endtask
-
-  // ===========================================================================
-  // Test: core reset alone and both resets in mid-traffic
-  // ===========================================================================
-
-  task automatic test_reset_core();
-    logic [31:0] value;
-    logic [1:0]  response;
-    bit          done;
-    int          big;
-    int          depth;
-
-    big = 0;
-    for (int t = 1; t < n_tiles; t++)
-      if (tile_symbols[t] > tile_symbols[big])
-        big = t;
-    depth = (tile_marker_expect[big] - tile_first_expect[big]) / 3 + 1;
-
-    power_up("core_first", 1 << 30);
-    configure(2'b11);
-    run_tile(0);
-
-    // core reset after a finished tile repeats nothing
-    reset_pulse(1'b1, 1'b0, RESET_CFG_CYCLES, big);
-    axil_read(REG_STATUS, value, done, 1'b0);
-    if (!done || value[0])
-      fail($sformatf("STATUS read in the first cycle after core reset: 0x%08h", value));
-    core_steps(1500);
-    wait_core_ready("after a core reset with no tile");
-    check_counters("after a core reset with no tile");
-
-    // long core reset in mid-traffic, with register checks during it
-    start_tile(big);
-    wait_beats(big, depth);
-    cfg_step();
-    rst_core_n = 1'b0;
-    core_steps(LOCAL_RESET_LATENCY + 1);
-    sb_abandon();
-    stream_restart(tile_position(big));
-    cfg_steps(8);
-    read_expect(REG_STATUS, 32'h4, 32'h7, "during core reset");
-    check_counters_zero("during core reset");
-    write_expect(REG_START, 32'h1, RESP_SLVERR);
-    cfg_steps(2);
-    rst_core_n = 1'b1;
-
-    // start in the first cycle after release: refused or taken, never lost
-    sb_expect(big);
-    axil_write(REG_START, 32'h1, 4'hF, response, done, 1'b0);
-    if (!done) begin
-      fail("START in the first cycle after core reset: no response");
-    end
-    else if (response == RESP_SLVERR) begin
-      note("START in the first cycle after core reset release was refused");
-      wait_core_ready("after core reset");
-      start_expect_ok = 1'b1;
-      write_expect(REG_START, 32'h1, RESP_OKAY);
-      start_expect_ok = 1'b0;
-    end
-    else begin
-      note("START in the first cycle after core reset release was taken");
-    end
-    wait_tile_end(big);
-    finish_tile(big);
-    check_counters("after the tile that followed a core reset");
-
-    // minimum-length core reset in mid-traffic, random ready
-    ready_mode = READY_RANDOM;
-    reset_pulse(1'b1, 1'b0, RESET_CFG_CYCLES, big);
-    wait_core_ready("before the random-ready tile");
-    start_tile(big);
-    wait_beats(big, depth);
-    reset_pulse(1'b1, 1'b0, RESET_CFG_CYCLES, big);
-    axil_read(REG_STATUS, value, done, 1'b0);
-    if (!done || value[0])
-      fail($sformatf("STATUS read in the first cycle after core reset: 0x%08h", value));
-    wait_core_ready("after a minimum core reset");
-    run_tile(big, 4);
-    ready_mode = READY_HIGH;
-
-    // both resets together in mid-traffic
-    reset_pulse(1'b1, 1'b0, RESET_CFG_CYCLES, big);
-    wait_core_ready("before the two-reset tile");
-    start_tile(big);
-    wait_beats(big, depth);
-    reset_pulse(1'b1, 1'b1, RESET_CFG_CYCLES, big);
-    axil_read(REG_ID, value, done, 1'b0);
-    if (!done || value != ID_VALUE)
-      fail($sformatf("ID read in the first cycle after both resets: 0x%08h", value));
-    core_steps(400);
-    wait_core_ready("after both resets");
-    read_expect(REG_CONTROL, 0, 32'h3, "after both resets");
-    read_expect(REG_IRQ_STATUS, 0, 32'h3, "after both resets");
-    check_counters("after both resets");
-    configure(2'b11);
-    run_tile(big);
-    check_counters("at the end");
-  endtask
-
-  // ===========================================================================
-  // Test: cfg reset alone
-  // ===========================================================================
-
-  task automatic test_reset_cfg();
-    logic [31:0] value;
-    bit          done;
-    int          tile;
-    int          waited;
-
-    power_up("cfg_first", 1 << 30);
-    configure(2'b11);
-    run_tile(0);
-    tile = 1;
-
-    // cfg reset after a finished tile creates no start
-    reset_pulse(1'b0, 1'b1);
-    axil_read(REG_CONTROL, value, done, 1'b0);
-    if (!done || value[1:0] != 0)
-      fail($sformatf("CONTROL read in the first cycle after cfg reset: 0x%08h", value));
-    core_steps(1500);
-    read_expect(REG_STATUS, 32'h2, 32'h7, "after a cfg reset with no tile");
-    read_expect(REG_IRQ_STATUS, 0, 32'h3, "after a cfg reset");
-    read_expect(REG_ERROR_CAUSE, 0, 32'hF, "after a cfg reset");
-    check_counters("after a cfg reset");
-    configure(2'b11);
-
-    // tiles without enough beats for a mid-traffic reset run first
-    while (tile_marker_expect[case_tile(tile)] - tile_first_expect[case_tile(tile)] < 4) begin
+      power_up("together", 1 << 30);
+      configure(2'b11);
+      tile = 0;
       run_tile(tile);
       tile++;
-    end
 
-    // cfg reset in mid-traffic: the tile goes on, a read offered during reset waits
-    start_tile(tile);
-    wait_beats(tile, 2);
-    cfg_step();
-    rst_cfg_n = 1'b0;
-    fork
-      begin
-        cfg_steps(3);
-        axil_read(REG_CONTROL, value, done, 1'b0, 1'b0);
-      end
-      begin
-        cfg_steps(RESET_CFG_CYCLES);
-        rst_cfg_n = 1'b1;
-      end
-    join
-    if (!done || value[1:0] != 0)
-      fail($sformatf("CONTROL read offered during cfg reset: 0x%08h (done %0d)", value, done));
-    wait_tile_end(tile);
-    finish_tile(tile, "after a cfg reset");
-    core_steps(1500);
-    read_expect(REG_STATUS, 32'h2, 32'h7, "after the tile that crossed a cfg reset");
-    configure(2'b11);
-    tile++;
-
-    // tile end inside a long cfg reset is not recorded
-    hold_marker = 1'b1;
-    start_tile(tile);
-    wait_marker_waiting(tile);
-    cfg_step();
-    rst_cfg_n = 1'b0;
-    cfg_steps(6);
-    hold_marker = 1'b0;
-    waited = 0;
-    while (sb_tile >= 0 && waited < 40) begin
-      core_step();
-      waited++;
-    end
-    if (sb_tile >= 0)
-      fail("marker not taken during cfg reset");
-    cfg_steps(20);
-    rst_cfg_n = 1'b1;
-    axil_read(REG_IRQ_STATUS, value, done, 1'b0);
-    if (!done || value[1:0] != 0)
-      fail($sformatf("IRQ_STATUS after a tile ended in cfg reset: 0x%08h", value));
-    wait_idle("after a tile ended in cfg reset");
-    read_expect(REG_STATUS, 32'h2, 32'h7, "after a tile ended in cfg reset");
-    if (irq)
-      fail("irq after a tile ended in cfg reset");
-    tile++;
-
-    configure(2'b11);
-    run_tile(tile);
-    check_counters("at the end");
-  endtask
-
-  // ===========================================================================
-  // Test: resets in each cycle of a start transfer
-  // ===========================================================================
-
-  task automatic test_reset_start();
-    logic [1:0] response;
-    bit         done;
-    bit         write_over;
-    bit         core;
-    bit         cfg;
-    int         tile;
-    int         survived;
-    int         waited;
-
-    power_up("together", 1 << 30);
-    configure(2'b11);
-    tile = 0;
-    run_tile(tile);
-    tile++;
-    survived = 0;
-
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < 12; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
         core = (kind != 1);
         cfg  = (kind != 0);
-        if (!core)
-          sb_expect(tile);
-
-        // START, with the reset asserted offset clk_core cycles after its request
-        write_over = 1'b0;
-        cfg_step();
-        fork
-          begin
-            axil_write(REG_START, 32'h1, 4'hF, response, done, 1'b0);
-            write_over = 1'b1;
+        results.delete();
+        for (int offset = -3; offset <= 16; offset++) begin
+          hold_marker = 1'b1;
+          markers     = markers_seen;
+          start_tile(tile);
+          wait_marker_waiting(tile);
+          if (offset > 0) begin
+            hold_marker = 1'b0;
+            core_steps(offset);
           end
-        join_none
-        core_steps(offset);
-        if (core)
-          rst_core_n = 1'b0;
-        if (cfg)
-          rst_cfg_n = 1'b0;
-        core_steps(LOCAL_RESET_LATENCY + 1);
-        if (core) begin
-          sb_abandon();
-          stream_restart(tile_position(tile));
-        end
-        core_steps(2 * RESET_CFG_CYCLES - LOCAL_RESET_LATENCY - 1 - (core ? 2 : 0));
-        rst_core_n = 1'b1;
-        rst_cfg_n  = 1'b1;
-        waited = 0;
-        while (!write_over && waited < 600) begin
-          core_step();
-          waited++;
-        end
-        if (!write_over)
-          fail("START write neither answered nor ended by the reset");
 
-        // no symbol from a start that was reset away; after a cfg reset alone
-        // the tile runs whole or not at all
-        core_steps(core ? 400 : 1500);
-        if (!core) begin
-          if (sb_beats > 0 || sb_tile < 0) begin
-            survived++;
+          // reset of the minimum length
+          if (core)
+            core_reset_n = 1'b0;
+          if (cfg)
+            cfg_reset_n = 1'b0;
+          for (int c = 0; c < 2 * RESET_CFG_CYCLES; c++) begin
+            if (c == -offset)
+              hold_marker = 1'b0;
+            core_step();
+            if (core && c == LOCAL_RESET_LATENCY) begin
+              sb_abandon();
+              restart_position = tile_position(tile + 1);
+              restart_request  = 1'b1;
+            end
+          end
+          core_reset_n = 1'b1;
+          cfg_reset_n  = 1'b1;
+          taken = (markers_seen != markers);
+
+          // access in the first cycle after release
+          axil_read(REG_STATUS, value, done, 1'b0);
+          if (!done)
+            fail($sformatf("STATUS read in the first cycle after reset kind %0d at offset %0d", kind,
+                           offset));
+          if (sb_tile >= 0) begin
             wait_tile_end(tile);
-            finish_tile(tile, $sformatf("started before a cfg reset at offset %0d", offset));
-            tile++;
+            taken = 1'b1;
           end
-          else begin
-            sb_abandon();
-          end
+          wait_core_ready($sformatf("after reset kind %0d at offset %0d", kind, offset));
+
+          // the record of the tile
+          read_reg(REG_IRQ_STATUS, value);
+          if (value[1] || ((cfg || !taken) && value[0]))
+            fail($sformatf("reset kind %0d at offset %0d from the marker (marker taken %0d): IRQ_STATUS %b",
+                           kind, offset, taken, value[1:0]));
+          if (!cfg && taken)
+            results.push_back(int'(value[0]));
+          read_expect(REG_ERROR_CAUSE, 0, 32'hF, "after a reset at a tile end");
+          write_expect(REG_IRQ_STATUS, 32'h3, RESP_OKAY);
+          if (cfg)
+            configure(2'b11);
+          check_counters($sformatf("after reset kind %0d at offset %0d", kind, offset));
+          wait_idle($sformatf("after reset kind %0d at offset %0d", kind, offset));
+          tile++;
         end
 
-        // a later start works
-        wait_core_ready($sformatf("after reset kind %0d at offset %0d", kind, offset));
-        if (cfg)
-          configure(2'b11);
-        run_tile(tile);
-        tile++;
+        // a core reset alone drops the record only while it is in flight
+        if (!cfg) begin
+          recorded = 0;
+          foreach (results[i]) begin
+            if (recorded > 0 && results[i] == 0)
+              fail("core reset at a tile end: a later reset dropped a record that an earlier one kept");
+            recorded += results[i];
+          end
+          if (results.size() == 0 || results[results.size() - 1] == 0)
+            fail("core reset 16 cycles after a marker: the tile was not recorded");
+          note($sformatf("core reset after the marker: %0d of %0d tiles recorded", recorded, results.size()));
+        end
       end
-    end
-    note($sformatf("%0d of 12 starts ran to the end across a cfg reset", survived));
-    check_counters("at the end");
-  endtask
+
+      run_tile(tile);
+      check_counters("at the end");
+    endtask
+
+    // =========================================================================
+    // Test: resets in each cycle of a start transfer
+    // =========================================================================
+
+    static task test_reset_start();
+      logic [1:0] response;
+      bit         done;
+      bit         write_over;
+      bit         core;
+      bit         cfg;
+      int         tile;
+      int         survived;
+      int         waited;
+
+      power_up("together", 1 << 30);
+      configure(2'b11);
+      tile = 0;
+      run_tile(tile);
+      tile++;
+      survived = 0;
+
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 0; offset < 12; offset++) begin
+          core = (kind != 1);
+          cfg  = (kind != 0);
+          if (!core)
+            sb_expect(tile);
+
+          // START, with the reset asserted offset clk_core cycles after its request
+          write_over = 1'b0;
+          cfg_step();
+          fork
+            begin
+              axil_write(REG_START, 32'h1, 4'hF, response, done, 1'b0);
+              write_over = 1'b1;
+            end
+          join_none
+          core_steps(offset);
+          if (core)
+            core_reset_n = 1'b0;
+          if (cfg)
+            cfg_reset_n = 1'b0;
+          core_steps(LOCAL_RESET_LATENCY + 1);
+          if (core) begin
+            sb_abandon();
+            stream_restart(tile_position(tile));
+          end
+          core_steps(2 * RESET_CFG_CYCLES - LOCAL_RESET_LATENCY - 1 - (core ? 2 : 0));
+          core_reset_n = 1'b1;
+          cfg_reset_n  = 1'b1;
+          waited = 0;
+          while (!write_over && waited < 600) begin
+            core_step();
+            waited++;
+          end
+          if (!write_over)
+            fail("START write neither answered nor ended by the reset");
+
+          // no symbol from a start that was reset away; after a cfg reset alone
+          // the tile runs whole or not at all
+          core_steps(core ? 400 : 1500);
+          if (!core) begin
+            if (sb_beats > 0 || sb_tile < 0) begin
+              survived++;
+              wait_tile_end(tile);
+              finish_tile(tile, $sformatf("started before a cfg reset at offset %0d", offset));
+              tile++;
+            end
+            else begin
+              sb_abandon();
+            end
+          end
+
+          // a later start works
+          wait_core_ready($sformatf("after reset kind %0d at offset %0d", kind, offset));
+          if (cfg)
+            configure(2'b11);
+          run_tile(tile);
+          tile++;
+        end
+      end
+      note($sformatf("%0d of 12 starts ran to the end across a cfg reset", survived));
+      check_counters("at the end");
+    endtask
+
+  endclass
 
   // ===========================================================================
   // Main sequence
@@ -2025,11 +2344,13 @@ module gdeflate_frontend_tb;
   initial begin : main
     real watchdog_ns;
 
+
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload":                       case_name = "workload";
       "errors":                         case_name = "errors";
-      "control", "reset_start":         case_name = "small";
+      "control", "reset_start",
+      "reset_done":                     case_name = "small";
       default:                          case_name = "blocks";
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2041,7 +2362,8 @@ module gdeflate_frontend_tb;
 
     // watchdog
     case (test_name)
-      "workload", "reset_start": watchdog_ns = 200000.0;
+      "workload", "reset_start",
+      "reset_done":              watchdog_ns = 200000.0;
       default:                   watchdog_ns = 120000.0;
     endcase
     fork
@@ -2052,14 +2374,15 @@ module gdeflate_frontend_tb;
     join_none
 
     case (test_name)
-      "workload":         test_workload();
-      "blocks", "errors": test_sequence();
-      "random":           test_random();
-      "starve":           test_starve();
-      "control":          test_control();
-      "reset_core":       test_reset_core();
-      "reset_cfg":        test_reset_cfg();
-      "reset_start":      test_reset_start();
+      "workload":         bench_steps::test_workload();
+      "blocks", "errors": bench_steps::test_sequence();
+      "random":           bench_steps::test_random();
+      "starve":           bench_steps::test_starve();
+      "control":          bench_steps::test_control();
+      "reset_core":       bench_steps::test_reset_core();
+      "reset_cfg":        bench_steps::test_reset_cfg();
+      "reset_start":      bench_steps::test_reset_start();
+      "reset_done":       bench_steps::test_reset_done();
       default:            end_run($sformatf("unknown test %s", test_name));
     endcase
 
