@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/gdeflate_frontend.toml
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: all test ci lint cases cases-check bench early model-check
+.PHONY: all test ci lint cases cases-check bench early xcheck model-check
 
 all: test
 
@@ -46,15 +46,24 @@ cases-check:
 # =============================================================================
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-early: $(FLOW_OUT)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_OUT)/3_place.odb --out build/signoff/early
+# Four-state reset check in Icarus
+xcheck:
+	tclsh scripts/reset_xcheck.tcl --out build/xcheck
+
+# Early sign-off on the database that CI places (global placement with chains)
+EARLY_ODB ?= $(FLOW_OUT)/3_global.odb
+
+early: $(EARLY_ODB)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_ODB) --out build/signoff/early
 
 # =============================================================================
 # Continuous integration
 # =============================================================================
 
-test: lint cases-check bench
+test: lint cases-check xcheck bench
 
-ci: test place check-floorplan early
+# The flow runs through global placement, where the chains are stitched
+ci: test global early
+	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_OUT)/3_global.odb

@@ -34,10 +34,11 @@ export FLOW_SYNTH_DIR := $(SYNTH_DIR)
 export FLOW_RTL_FILES := $(RTL_FILES)
 export FLOW_LIB_DIR   := $(abspath $(LIB_DIR))
 
-.PHONY: synth floorplan place cts route check-floorplan picture clean-flow FORCE
+.PHONY: synth floorplan global place cts route check-floorplan picture clean-flow FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
+global:    $(FLOW_OUT)/3_global.odb
 place:     $(FLOW_OUT)/3_place.odb
 cts:       $(FLOW_OUT)/4_cts.odb
 route:     $(FLOW_OUT)/5_route.odb
@@ -100,8 +101,14 @@ $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/2_floorplan.stamp $(LIB_STAMP)
 	@mkdir -p $(FLOW_OUT)/logs
 	$(call RUN_OPENROAD,$(FLOW_OUT)/logs/2_floorplan.log) flow/lib/floorplan.tcl
 
-$(FLOW_OUT)/3_place.stamp: $(FLOW_OUT)/2_floorplan.odb FORCE
-	$(call stamp,$@,$(FLOW_OUT)/2_floorplan.odb $(OPEN_SCRIPTS) flow/lib/place.tcl flow/lib/scan.tcl)
+$(FLOW_OUT)/3_global.stamp: $(FLOW_OUT)/2_floorplan.odb FORCE
+	$(call stamp,$@,$(FLOW_OUT)/2_floorplan.odb $(OPEN_SCRIPTS) flow/lib/global.tcl flow/lib/scan.tcl)
+
+$(FLOW_OUT)/3_global.odb: $(FLOW_OUT)/3_global.stamp
+	$(call RUN_OPENROAD,$(FLOW_OUT)/logs/3_global.log) flow/lib/global.tcl
+
+$(FLOW_OUT)/3_place.stamp: $(FLOW_OUT)/3_global.odb FORCE
+	$(call stamp,$@,$(FLOW_OUT)/3_global.odb $(OPEN_SCRIPTS) flow/lib/place.tcl)
 
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_place.stamp
 	$(call RUN_OPENROAD,$(FLOW_OUT)/logs/3_place.log) flow/lib/place.tcl

@@ -424,9 +424,151 @@ foreach bterm [$block getBTerms] {
     if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} { set stitched 1 }
 }
 if {!$stitched} {
-    note "scan chains are not stitched yet: $own_loops flops hold their own state in shift"
+    fail "scan chains are not stitched: $own_loops flops hold their own state in shift"
 } elseif {$own_loops} {
     fail "chains are stitched, but $own_loops scan flops still shift their own output"
 }
+
+# =============================================================================
+# Chains
+# =============================================================================
+
+# Loads of a net, through buffers and inverters that repair added
+proc net_loads {net} {
+    set loads {}
+    set pending [list $net]
+    for {set depth 0} {[llength $pending] && $depth < 16} {incr depth} {
+        set next {}
+        foreach current $pending {
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} { lappend loads [list port [$bterm getName]] }
+            }
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                } else {
+                    lappend loads [list pin $iterm]
+                }
+            }
+        }
+        set pending $next
+    }
+    return $loads
+}
+
+# Clock port behind a clock pin, through tree buffers and clock gates. Clock
+# nets are large, so each net's answer is kept.
+set clock_ports [dict create]
+proc clock_port {iterm} {
+    global clock_ports
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set key [$net getName]
+    if {![dict exists $clock_ports $key]} {
+        dict set clock_ports $key [clock_port_of_net $net]
+    }
+    return [dict get $clock_ports $key]
+}
+
+proc clock_port_of_net {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set input_iterm [$inst findITerm $input]
+        if {$input_iterm eq "NULL"} { return "" }
+        set net [$input_iterm getNet]
+    }
+    return ""
+}
+
+if {$stitched} {
+    set on_chain [dict create]
+    set lengths [dict create]
+    set chain 0
+    while {[set in_port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+        set out_name "scan_out\[$chain\]"
+        set net [$in_port getNet]
+        set count 0
+        set domain ""
+        set ended ""
+        while {$ended eq ""} {
+            set next ""
+            foreach load [net_loads $net] {
+                lassign $load kind item
+                if {$kind eq "port" && $item eq $out_name} { set ended port }
+                if {$kind eq "pin" && [[$item getMTerm] getName] eq "SI" &&
+                    [string match SDFH* [[[$item getInst] getMaster] getName]]} {
+                    if {$next ne ""} { set ended "fork at [[$item getInst] getName]" }
+                    set next [$item getInst]
+                }
+            }
+            if {$ended eq "port"} break
+            if {$next eq ""} { set ended "open after $count flops"; break }
+            if {[dict exists $on_chain [$next getName]]} { set ended "loop at [$next getName]"; break }
+            dict set on_chain [$next getName] $chain
+            incr count
+            set flop_domain [clock_port [$next findITerm CLK]]
+            if {$domain eq ""} { set domain $flop_domain }
+            if {$flop_domain ne $domain} {
+                fail "chain $chain mixes $domain and $flop_domain at [$next getName]"
+            }
+            set net [[$next findITerm QN] getNet]
+        }
+        if {$ended ne "port"} {
+            fail "chain $chain from scan_in\[$chain\] does not reach $out_name: $ended"
+        }
+        dict lappend lengths $domain $count
+        incr chain
+    }
+    if {[dict size $on_chain] != $scan_flops} {
+        fail "[expr {$scan_flops - [dict size $on_chain]}] scan flops lie on no chain"
+    }
+    dict for {domain counts} $lengths {
+        set longest [tcl::mathfunc::max {*}$counts]
+        set shortest [tcl::mathfunc::min {*}$counts]
+        if {$longest - $shortest > max(1, $longest / 50)} {
+            fail "chains of $domain are unbalanced: $shortest to $longest flops"
+        }
+        puts "chains      $domain: [llength $counts] chains of $shortest to $longest flops"
+    }
+}
+
+# =============================================================================
+# Supplies
+# =============================================================================
+
+# Every cell and macro is on VDD and VSS
+set unpowered {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [$iterm getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $expected} {
+            lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $unpowered]} {
+    fail "[llength $unpowered] supply pins are not on their supply (first: [lindex $unpowered 0])"
+}
+foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0 || [llength [$net getSWires]] == 0} {
+        fail "supply $supply has no pin or no grid"
+    }
+}
+puts "supplies    [expr {[llength $unpowered] ? "faults" : "every supply pin on VDD or VSS"}]"
 
 finish

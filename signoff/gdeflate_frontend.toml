@@ -71,3 +71,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after placement"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "table_builder"
+text   = ["default: begin"]
+reason = "state is only ever assigned the seven named codes 0 to 6, so the default arm runs only from a power-up value before the first reset"

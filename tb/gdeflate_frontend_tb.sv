@@ -1634,6 +1634,26 @@ module gdeflate_frontend_tb;
       end
       finish_tile(tile);
       check_counters("after the tiles queued before their start");
+
+      // Tiles fed one beat every 250 cycles, the first with only two beats
+      // queued for 400 cycles after its start. The fill pass takes both, so
+      // lane 0 waits for its first header word as well as for issue.
+      stream_restart(tile_position(3 * n_tiles));
+      starve_period = 250;
+      starve_length = 249;
+      for (int step = 0; step < 2; step++) begin
+        tile = 3 * n_tiles + step;
+        if (step == 0)
+          stream_end = tile_position(tile) + 2;
+        start_tile(tile);
+        if (step == 0)
+          core_steps(400);
+        stream_end = tile_position(tile + 1);
+        wait_tile_end(tile, 2);
+        finish_tile(tile);
+      end
+      starve_period = 0;
+      check_counters("after the tiles fed one beat at a time");
     endtask
 
     // =========================================================================

@@ -56,8 +56,10 @@ proc open_stage {name {tree_built 0}} {
     set_dont_use $dont_use
 }
 
+# Buffers that repair adds come without supply connections
 proc save_stage {name} {
     global out_dir
+    global_connect
     write_db $out_dir/$name.odb
     write_sdc -no_timestamp $out_dir/$name.sdc
 }

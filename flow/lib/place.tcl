@@ -1,19 +1,9 @@
 # -----------------------------------------------------------------------------
-# place.tcl   global and detailed placement with timing repair
+# place.tcl   detailed placement with timing repair
 # -----------------------------------------------------------------------------
 
 source flow/lib/open.tcl
-open_stage 2_floorplan
-
-# =============================================================================
-# Global placement
-# =============================================================================
-
-global_placement -timing_driven -routability_driven \
-    -density $place_density -pad_left $place_padding -pad_right $place_padding
-
-estimate_parasitics -placement
-report_stage 3_global
+open_stage 3_global
 
 # =============================================================================
 # Electrical repair

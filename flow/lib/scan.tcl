@@ -83,3 +83,260 @@ proc connect_gate_enables {enable_port} {
         }
     }
 }
+
+# =============================================================================
+# Chain stitching
+# =============================================================================
+
+# Clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Flop that drives a net, directly or through buffers and inverters
+proc driving_flop {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] || [string match DFF* $master]} { return $inst }
+        if {![regexp {^(BUF|INV)} $master]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc instance_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Boustrophedon order through bands of band_height, north to south, or south
+# to north when reversed. Each item is {inst x y}.
+proc snake_order {items band_height reversed} {
+    set bands [dict create]
+    foreach item $items {
+        dict lappend bands [expr {int([lindex $item 2] / $band_height)}] $item
+    }
+    set keys [lsort -integer -decreasing [dict keys $bands]]
+    if {$reversed} { set keys [lreverse $keys] }
+    set ordered {}
+    set eastward 1
+    foreach key $keys {
+        set band [lsort -integer -index 1 [dict get $bands $key]]
+        if {!$eastward} { set band [lreverse $band] }
+        lappend ordered {*}$band
+        set eastward [expr {!$eastward}]
+    }
+    return $ordered
+}
+
+# Chains are cut from the placed scan flops of each clock domain (a port and
+# every gated branch behind it), in numbers that follow the domains' sizes and
+# with lengths that differ by one flop at most. A domain's flops are cut into
+# vertical strips of one chain each. A chain runs south through the west half
+# of its strip and back north through the east half, so both of its ends lie
+# near the scan pins on the north edge. Chains take the ports in index order
+# from west to east.
+proc stitch_scan_chains {in_bus out_bus report_file} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set band_height [expr {4 * 0.270 * $dbu}]
+
+    set chain_count 0
+    while {[$block findBTerm "$in_bus\[$chain_count\]"] ne "NULL"} { incr chain_count }
+    if {$chain_count == 0} { error "scan: no $in_bus ports" }
+
+    # Flops by domain
+    set domains [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set source [clock_source [$inst findITerm CLK]]
+        if {$source eq ""} { error "scan: no clock port behind [$inst getName]" }
+        lassign [instance_centre $inst] x y
+        dict lappend domains $source [list $inst $x $y]
+    }
+    set flop_total 0
+    dict for {source items} $domains { incr flop_total [llength $items] }
+    if {[dict size $domains] > $chain_count} {
+        error "scan: [dict size $domains] clock domains for $chain_count chains"
+    }
+
+    # Chains per domain: one each, the rest by largest remainder
+    set shares [dict create]
+    set spare [expr {$chain_count - [dict size $domains]}]
+    set remainders {}
+    dict for {source items} $domains {
+        set exact [expr {double([llength $items]) * $chain_count / $flop_total}]
+        set whole [expr {max(1, int($exact))}]
+        dict set shares $source $whole
+        lappend remainders [list $source [expr {$exact - $whole}]]
+    }
+    set given 0
+    dict for {source whole} $shares { incr given $whole }
+    foreach entry [lsort -real -decreasing -index 1 $remainders] {
+        if {$given >= $chain_count} break
+        dict incr shares [lindex $entry 0]
+        incr given
+    }
+    while {$given > $chain_count} {
+        set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
+        dict incr shares $largest -1
+        incr given -1
+    }
+
+    # Strips, halves and order
+    set chains {}
+    dict for {source items} $domains {
+        set count [dict get $shares $source]
+        set by_x [lsort -integer -index 1 $items]
+        set total [llength $by_x]
+        for {set index 0} {$index < $count} {incr index} {
+            set first [expr {$index * $total / $count}]
+            set last [expr {($index + 1) * $total / $count - 1}]
+            set strip [lrange $by_x $first $last]
+            set half [expr {[llength $strip] / 2}]
+            set ordered [concat [snake_order [lrange $strip 0 [expr {$half - 1}]] $band_height 0] \
+                                [snake_order [lrange $strip $half end] $band_height 1]]
+            set centre 0
+            foreach item $strip { incr centre [lindex $item 1] }
+            lappend chains [list [expr {$centre / max(1, [llength $strip])}] $source [lmap item $ordered {lindex $item 0}]]
+        }
+    }
+    set chains [lsort -integer -index 0 $chains]
+
+    # A flop that samples another domain is followed by the flop that it
+    # feeds, so that a synchronizer stage drives only its next stage and no
+    # chain ends on it
+    set domain_of [dict create]
+    foreach chain $chains {
+        foreach inst [lindex $chain 2] { dict set domain_of [$inst getName] [lindex $chain 1] }
+    }
+    set ordered_chains {}
+    foreach chain $chains {
+        lassign $chain centre source members
+        set moved [dict create]
+        foreach inst $members {
+            set from [driving_flop [[$inst findITerm D] getNet]]
+            if {$from eq "" || ![dict exists $domain_of [$from getName]]} continue
+            if {[dict get $domain_of [$from getName]] eq $source} continue
+            set follower ""
+            set loads [[[$inst findITerm QN] getNet] getITerms]
+            foreach load $loads {
+                set next [$load getInst]
+                if {[[$load getMTerm] getName] eq "A" && [regexp {^(BUF|INV)} [[$next getMaster] getName]]} {
+                    lappend loads {*}[[[$next findITerm Y] getNet] getITerms]
+                } elseif {[[$load getMTerm] getName] eq "D" && [lsearch -exact $members $next] >= 0} {
+                    set follower $next
+                }
+            }
+            if {$follower ne ""} { dict set moved $inst $follower }
+        }
+        set followers [dict values $moved]
+        set result {}
+        foreach inst $members {
+            if {[lsearch -exact $followers $inst] >= 0} continue
+            lappend result $inst
+            if {[dict exists $moved $inst]} { lappend result [dict get $moved $inst] }
+        }
+        lappend ordered_chains [list $source $result]
+    }
+
+    # Wiring: scan_in to the first SI, each QN to the next SI, the last QN to
+    # scan_out through the port's own buffer
+    set handle [open $report_file w]
+    puts $handle [format "%-6s %-8s %8s %11s  %s" chain domain flops inversions "first / last flop"]
+    set index 0
+    foreach chain $ordered_chains {
+        lassign $chain source members
+        set previous [[$block findBTerm "$in_bus\[$index\]"] getNet]
+        foreach inst $members {
+            set si [$inst findITerm SI]
+            set old [$si getNet]
+            $si disconnect
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+
+        set out_net [[$block findBTerm "$out_bus\[$index\]"] getNet]
+        set driver ""
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            set input [$driver findITerm A]
+            set tie_net [$input getNet]
+            $input disconnect
+            $input connect $previous
+        } else {
+            if {$driver ne ""} {
+                set tie_net "NULL"
+                odb::dbInst_destroy $driver
+            }
+            set buffer [odb::dbInst_create $block [$db findMaster [lindex $::buffer_cell 0]] "scan_out_buffer_$index"]
+            lassign [instance_centre [lindex $members end]] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm [lindex $::buffer_cell 1]] connect $previous
+            [$buffer findITerm [lindex $::buffer_cell 2]] connect $out_net
+        }
+        if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+            set tie [[lindex [$tie_net getITerms] 0] getInst]
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tie_net
+        }
+
+        puts $handle [format "%-6d %-8s %8d %11d  %s / %s" $index $source [llength $members] [llength $members] \
+            [[lindex $members 0] getName] [[lindex $members end] getName]]
+        incr index
+    }
+    close $handle
+
+    # A tie left with no load goes
+    set unloaded {}
+    foreach inst [$block getInsts] {
+        if {![string match TIE* [[$inst getMaster] getName]]} continue
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL" &&
+                ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { set loaded 1 }
+        }
+        if {!$loaded} { lappend unloaded $inst }
+    }
+    foreach inst $unloaded {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL"} { odb::dbNet_destroy $net }
+        }
+        odb::dbInst_destroy $inst
+    }
+
+    puts "scan: $flop_total flops in $chain_count chains, [dict size $domains] clock domains"
+    puts [exec cat $report_file]
+}
