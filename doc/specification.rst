@@ -260,9 +260,9 @@ lane's loop closes in that many cycles. The stages of one group are listed below
    =====  ==========================================================================
    Stage  Work
    =====  ==========================================================================
-   D0     Select the lane's reservoir, take 15 bits in code order, compare them
-          with the 15 length limits of the lane's alphabet and, in parallel, form
-          the 15 candidate table indices. Select one into the table address.
+   D0     Take the lane's next 15 bits in code order, compare them with the 15
+          length limits of the lane's alphabet and, in parallel, form the 15
+          candidate table indices. Select one into the table address.
    D1     Table read, entry select, symbol and extra count, consumed length;
           end-of-block, unassigned-code and invalid-symbol detection.
    D2     Shift the reservoir by the consumed length, extract the extra bits,
@@ -275,6 +275,11 @@ lane's loop closes in that many cycles. The stages of one group are listed below
 Grants and the word pointer for the next group close in one cycle, in D3. The
 lane's D0 of its next pass reads the reservoir that its D3 wrote, ``32 / SLOTS``
 cycles later.
+
+The lanes of the group to be issued next are selected one cycle ahead of D0.
+Each slot registers the lane's low 15 reservoir bits, its bit counts and its
+alphabet, taking the value that is written back in that cycle where the lane is
+in D3 or in a header load. D0 therefore starts from registers.
 
 Stored passes use the same stages. D0 takes 8 bits as the literal and bypasses
 the compare and the table. Fill passes use D3 alone: every lane requests a word.
@@ -446,3 +451,130 @@ The input queue holds 64 beats, the low and high halves of a beat at one address
 in the two macros. It reads before it writes. The macros have a typical timing
 view only and are timed with a 10% derate, so read data arrives about 240 ps
 after the clock.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a 2:1 rectangle with its long edges north and south. The core is
+inset 1.08 um on every side, and the die height is a whole number of 0.54 um
+rows. Utilization is standard-cell area after scan over the core area less the
+macros, and it is 43% in the base outline. The core area is therefore the macro
+area plus the cell area divided by 0.43. Until RTL freeze the outline is derived
+from the measured cell area at every floorplan. At freeze it is fixed in the
+flow settings.
+
+The short outline is the base outline less a full-width strip of 7% of the
+height at the north edge. The strip line lies at 93% of the base height, rounded
+down to a row. Every macro, with its halo, and every west, east and south pin
+lies below the strip line in both outlines. North pins keep their order and x
+positions and move down with the edge.
+
+The sizes below come from run 01 (``runs/01_place_base.rst``), with the
+synthesized cell area after scan of 11,026.6 um2 and the macro area of
+6,424.3 um2.
+
+.. table:: Outline sizes
+
+   ==========================  ==================  ==================
+   Figure                      Base                Short
+   ==========================  ==================  ==================
+   Die (um)                    257.04 x 128.52     257.04 x 119.34
+   Core (um)                   254.88 x 126.36     254.88 x 117.18
+   Core less macros (um2)      25,782              23,443
+   Utilization at synthesis    42.8%               47.0%
+   ==========================  ==================  ==================
+
+9.2 Macros
+----------
+
+The data flows from west to east, and the macros are placed to follow it. Every
+fakeram macro has its pins on its west edge, so a macro in orientation ``MY``
+faces its pins east and one in ``R0`` faces them west. Each macro is ``FIRM``
+and has a 2 um halo in which no row is cut.
+
+.. table:: Macro placement
+
+   ====================  ===============================================  ===========
+   Macros                Place                                            Orientation
+   ====================  ===============================================  ===========
+   Input queue (2)       West edge, stacked from the south edge, 6 um      ``MY``
+                         in from the core edge for the stream pins
+   Decode tables (8)     Two columns of four, at 34% and 86% of the        west ``MY``,
+                         core width, centred under the strip line, slots   east ``R0``
+                         0 to 3 west and 4 to 7 east
+   Build table           North centre, under the strip line                ``MY``
+   Code lengths          North centre, 14 um east of the build table       ``MY``
+   ====================  ===============================================  ===========
+
+The queue macros stack only where two of them fit under the strip line with
+their halos. Otherwise they are placed side by side in the south-west, facing
+each other across the queue logic. The build and code-length macros lie between
+the two decode columns, in an x range that no column uses. Both face east,
+because the header decoder and the table builder are placed east of them, toward
+the east column.
+
+9.3 Pins
+--------
+
+Pins are placed by name on the die edge, centred on tracks (M4 on the west and
+east edges, M5 on the north and south edges).
+
+.. table:: Pin sides
+
+   ======  =========================================================================
+   Side    Pins
+   ======  =========================================================================
+   West    ``s_axis_*``, spread between the core's south edge and the strip line
+   East    ``m_sym_*`` slot by slot from the south, with ``m_sym_ready`` in the middle
+   South   ``rst_core_n``, ``clk_core``, ``clk_cfg`` and ``rst_cfg_n`` at the centre
+   North   ``scan_*`` over 10% to 30% of the core width, ``s_axil_*``, ``irq`` and
+           ``idle`` over 62% to 84%
+   ======  =========================================================================
+
+10. Power grid
+==============
+
+The grid has one supply pair, ``VDD`` and ``VSS``. The block's supply pins are
+its M7 straps. M8 and M9 belong to the top, and signals are routed on M1 to M7.
+
+.. table:: Grid layers
+
+   =====  ==========  ============  ==========  ==================================
+   Layer  Width (um)  Spacing (um)  Pitch (um)  Use
+   =====  ==========  ============  ==========  ==================================
+   M1     0.018       .             0.54        Rails on the cell rows
+   M2     0.018       .             0.54        Rails on the cell rows
+   M5     0.120       0.072         5.4         Vertical straps
+   M6     0.288       0.096         5.4         Horizontal straps
+   M7     0.416       0.384         10.8        Vertical straps, the supply pins
+   =====  ==========  ============  ==========  ==================================
+
+The vias from M6 to M7 use a cut pitch of 0.34 um by 0.08 um, because the default
+array places cuts 34 nm apart where the rules require 45 nm. The SRAMs' supply
+pins run across them on M4 and join the M5 straps above them.
+
+The top must cross the M7 straps with M8 straps of both supplies at a pitch of
+at most 21.6 um. Static IR drop is judged with the supply sources at those
+crossings, with 4 mW in each 64x256 macro, 2 mW in each 128x64 macro and 0.5 mW
+in the 64x21 macro, against the specification's limit of 2%.
+
+11. Sizes and margins
+=====================
+
+At the slow corner (SS, 0.63 V, 100 C) a register-to-register stage has the
+1,250 ps period less 30 ps of uncertainty, about 60 ps of late derate, about
+70 ps of clock-to-output and about 30 ps of setup. That leaves about 1,060 ps of
+logic, or 25 to 30 gate levels. A port path has less. An input of the
+``s_axis_*`` group arrives 600 ps after the clock, so it must reach its first
+register through a few gates. Outputs are registered at the port.
+
+Placed timing must reach a worst slack of -62 ps (5% of the period) before
+routing. Placement is closed with a margin of about 20 ps, for the clock tree's
+skew and the routed parasitics.
+
+Every SRAM clock pin hangs on the register tree, so the SRAMs see about the same
+insertion delay as their flops. Hold is repaired at the fast corner with a
+margin of 15 ps.

@@ -255,6 +255,7 @@ module gdeflate_frontend #(
 
     wire                issue_valid;
     wire [GROUPS-1:0]   issue_group;
+    wire [GROUPS-1:0]   stage_group;
     wire [1:0]          issue_kind;
     wire [SLOTS-1:0]    issue_active;
     wire                cancel;
@@ -300,6 +301,7 @@ module gdeflate_frontend #(
                 .reset            (core_reset),
                 .issue_valid      (issue_valid),
                 .issue_group      (issue_group),
+                .stage_group      (stage_group),
                 .issue_kind       (issue_kind),
                 .issue_active     (issue_active[slot]),
                 .cancel           (cancel),
@@ -494,6 +496,7 @@ module gdeflate_frontend #(
         .tile_cause         (tile_cause),
         .issue_valid        (issue_valid),
         .issue_group        (issue_group),
+        .stage_group        (stage_group),
         .issue_kind         (issue_kind),
         .issue_active       (issue_active),
         .cancel             (cancel),

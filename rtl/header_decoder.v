@@ -145,9 +145,10 @@ module header_decoder (
 
     wire [6:0] code_window = {buffer[0], buffer[1], buffer[2], buffer[3], buffer[4], buffer[5], buffer[6]};
 
-    reg [4:0] cl_symbol;
-    reg [2:0] cl_bits;
-    reg [6:0] cl_mask;
+    reg [18:0] cl_hit;
+    reg [4:0]  cl_symbol;
+    reg [2:0]  cl_bits;
+    reg [6:0]  cl_mask;
 
     always @* begin : cl_match
         integer i;
@@ -156,42 +157,70 @@ module header_decoder (
         cl_bits = 3'd0;
         for (i = 0; i < 19; i = i + 1) begin
             cl_mask = ~(7'h7f >> cl_length[i]);
-            if (cl_length[i] != 3'd0 && ((code_window ^ cl_code[i]) & cl_mask) == 7'd0) begin
+            cl_hit[i] = (cl_length[i] != 3'd0) && (((code_window ^ cl_code[i]) & cl_mask) == 7'd0);
+            if (cl_hit[i]) begin
                 cl_symbol = cl_symbol | i[4:0];
                 cl_bits = cl_bits | cl_length[i];
             end
         end
     end
 
-    wire [13:0] extra_field = buffer[13:0] >> cl_bits;
+    // Checks of every candidate symbol, made in parallel with the match and
+    // then selected by it. The code-length code is complete when it is used,
+    // so exactly one symbol matches.
+    wire [13:0] extra_16 = buffer[13:0] >> cl_length[16];
+    wire [13:0] extra_17 = buffer[13:0] >> cl_length[17];
+    wire [13:0] extra_18 = buffer[13:0] >> cl_length[18];
+    wire [7:0]  count_16 = 8'd3 + {6'd0, extra_16[1:0]};
+    wire [7:0]  count_17 = 8'd3 + {5'd0, extra_17[2:0]};
+    wire [7:0]  count_18 = 8'd11 + {1'b0, extra_18[6:0]};
+    wire        plain_hit  = |cl_hit[15:0];
+
+    reg [18:0] too_short;
+
+    always @* begin : cl_truncation
+        integer i;
+
+        for (i = 0; i < 16; i = i + 1) begin
+            too_short[i] = {3'd0, cl_length[i]} > buffer_real;
+        end
+        too_short[16] = ({3'd0, cl_length[16]} + 6'd2) > buffer_real;
+        too_short[17] = ({3'd0, cl_length[17]} + 6'd3) > buffer_real;
+        too_short[18] = ({3'd0, cl_length[18]} + 6'd7) > buffer_real;
+    end
+
+    wire symbol_short = |(cl_hit & too_short);
+    wire symbol_over  = (plain_hit & (sequence_left == 9'd0)) |
+                        (cl_hit[16] & ({1'b0, count_16} > sequence_left)) |
+                        (cl_hit[17] & ({1'b0, count_17} > sequence_left)) |
+                        (cl_hit[18] & ({1'b0, count_18} > sequence_left));
+    wire symbol_last  = (plain_hit & (sequence_left == 9'd1)) |
+                        (cl_hit[16] & ({1'b0, count_16} == sequence_left)) |
+                        (cl_hit[17] & ({1'b0, count_17} == sequence_left)) |
+                        (cl_hit[18] & ({1'b0, count_18} == sequence_left));
 
     reg [2:0] repeat_bits;
     reg [7:0] repeat_count;
     reg [3:0] repeat_value;
 
     always @* begin
-        case (cl_symbol)
-            5'd16: begin
-                repeat_bits = 3'd2;
-                repeat_count = 8'd3 + {6'd0, extra_field[1:0]};
-                repeat_value = previous_length;
-            end
-            5'd17: begin
-                repeat_bits = 3'd3;
-                repeat_count = 8'd3 + {5'd0, extra_field[2:0]};
-                repeat_value = 4'd0;
-            end
-            5'd18: begin
-                repeat_bits = 3'd7;
-                repeat_count = 8'd11 + {1'b0, extra_field[6:0]};
-                repeat_value = 4'd0;
-            end
-            default: begin
-                repeat_bits = 3'd0;
-                repeat_count = 8'd1;
-                repeat_value = cl_symbol[3:0];
-            end
-        endcase
+        if (cl_hit[16]) begin
+            repeat_bits = 3'd2;
+            repeat_count = count_16;
+            repeat_value = previous_length;
+        end else if (cl_hit[17]) begin
+            repeat_bits = 3'd3;
+            repeat_count = count_17;
+            repeat_value = 4'd0;
+        end else if (cl_hit[18]) begin
+            repeat_bits = 3'd7;
+            repeat_count = count_18;
+            repeat_value = 4'd0;
+        end else begin
+            repeat_bits = 3'd0;
+            repeat_count = 8'd1;
+            repeat_value = cl_symbol[3:0];
+        end
     end
 
 
@@ -215,7 +244,7 @@ module header_decoder (
 
     wire emitter_idle = (emit_left == 8'd0);
     wire step_ready   = (field != F_SYMBOL) | emitter_idle;
-    wire truncated    = field_bits > buffer_real;
+    wire truncated    = (field == F_SYMBOL) ? symbol_short : (field_bits > buffer_real);
 
     wire [5:0] count_after_step = buffer_count - step_bits;
 
@@ -260,10 +289,10 @@ module header_decoder (
                     end
                 end
                 default: begin
-                    if ((cl_symbol == 5'd16 && !previous_valid) || ({1'b0, repeat_count} > sequence_left)) begin
+                    if ((cl_hit[16] && !previous_valid) || symbol_over) begin
                         fault_now = 1'b1;
                         fault_code_now = 3'd7;
-                    end else if ({1'b0, repeat_count} == sequence_left) begin
+                    end else if (symbol_last) begin
                         after_now = H_EMIT_WAIT;
                     end
                 end

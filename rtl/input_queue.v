@@ -24,6 +24,8 @@ module input_queue (
 );
 
     reg  [6:0]  stored_count;
+    reg         sram_holds;
+    reg         skid_direct;
     reg  [5:0]  read_pointer;
     reg  [5:0]  write_pointer;
     reg         read_valid;
@@ -69,11 +71,18 @@ module input_queue (
     wire after_next_valid = ~pop & next_held;
 
     // Beats leave the SRAM in order, so the skid buffer is bypassed only
-    // while the SRAM holds no beat.
-    wire         from_sram     = (stored_count != 7'd0);
+    // while the SRAM holds no beat. The select of the window's source is
+    // kept in two registers of opposite sense, one for each half of the
+    // beat, which halves its fanout. Two equal copies would be merged by
+    // synthesis.
+    wire         from_sram     = sram_holds;
     wire         source_valid  = from_sram ? read_valid : (skid_count != 2'd0);
-    wire [511:0] source_data   = from_sram ? read_data : skid_data;
     wire         source_last   = from_sram ? tile_end_mark[read_pointer] : skid_last;
+
+    wire [511:0] source_data;
+
+    assign source_data[255:0]   = sram_holds ? read_data[255:0] : skid_data[255:0];
+    assign source_data[511:256] = skid_direct ? skid_data[511:256] : read_data[511:256];
 
     wire fill_head    = source_valid & ~after_head_valid;
     wire fill_next    = source_valid & after_head_valid & ~after_next_valid;
@@ -135,6 +144,8 @@ module input_queue (
     always @(posedge clock) begin
         if (reset) begin
             stored_count <= 7'd0;
+            sram_holds <= 1'b0;
+            skid_direct <= 1'b1;
             read_pointer <= 6'd0;
             write_pointer <= 6'd0;
             read_valid <= 1'b0;
@@ -143,6 +154,8 @@ module input_queue (
             op_address <= 6'd0;
         end else begin
             stored_count <= count_after + {6'd0, write_next};
+            sram_holds <= (count_after != 7'd0) | write_next;
+            skid_direct <= (count_after == 7'd0) & ~write_next;
             read_pointer <= read_after;
             write_pointer <= write_pointer + {5'd0, write_next};
             read_valid <= read_valid_after;

@@ -11,6 +11,7 @@ module lane_slot #(
 
     input                     issue_valid,
     input  [32/SLOTS-1:0]     issue_group,
+    input  [32/SLOTS-1:0]     stage_group,
     input  [1:0]              issue_kind,
     input                     issue_active,
     input                     cancel,
@@ -69,25 +70,11 @@ module lane_slot #(
     // D0: lane select, limit compare, table address
     // =========================================================================
 
+    // Registered lane of the next issue, loaded after D3 below
     reg [14:0] select_low;
     reg [5:0]  select_count;
     reg [5:0]  select_real;
     reg        select_alphabet;
-
-    always @* begin : lane_select
-        integer g;
-
-        select_low = 15'd0;
-        select_count = 6'd0;
-        select_real = 6'd0;
-        select_alphabet = 1'b0;
-        for (g = 0; g < GROUPS; g = g + 1) begin
-            select_low = select_low | ({15{issue_group[g]}} & reservoir[g][14:0]);
-            select_count = select_count | ({6{issue_group[g]}} & bit_count[g]);
-            select_real = select_real | ({6{issue_group[g]}} & real_count[g]);
-            select_alphabet = select_alphabet | (issue_group[g] & alphabet[g]);
-        end
-    end
 
     // Code window, first stream bit as the most significant
     wire [14:0] window;
@@ -238,45 +225,50 @@ module lane_slot #(
     wire d1_eob        = (d1_kind == KIND_DECODE) & ~d1_alphabet & (d1_symbol == 9'd256);
     wire d1_length     = (d1_kind == KIND_DECODE) & ~d1_alphabet & d1_symbol[8] & (d1_symbol != 9'd256);
 
-    reg              d2_valid;
+    reg              d2_live_consume;
+    reg              d2_live_request;
+    reg              d2_live_end;
+    reg              d2_live_error;
     reg [GROUPS-1:0] d2_group;
     reg [1:0]        d2_kind;
-    reg              d2_active;
     reg [4:0]        d2_consumed;
     reg [3:0]        d2_code_length;
     reg [3:0]        d2_extra_count;
     reg [8:0]        d2_symbol;
     reg              d2_alphabet;
     reg              d2_next_alphabet;
-    reg              d2_eob;
-    reg              d2_err;
     reg [2:0]        d2_err_code;
-    reg              d2_req;
     reg [5:0]        d2_remaining;
     reg [5:0]        d2_real_left;
 
+    // Lane events of D2 come straight from registers, because they start
+    // the grant and word pointer loop.
+    wire d1_live = d1_valid & ~cancel & d1_active;
+
     always @(posedge clock) begin
         if (reset) begin
-            d2_valid <= 1'b0;
+            d2_live_consume <= 1'b0;
+            d2_live_request <= 1'b0;
+            d2_live_end <= 1'b0;
+            d2_live_error <= 1'b0;
         end else begin
-            d2_valid <= d1_valid & ~cancel;
+            d2_live_consume <= d1_live & ~d1_error;
+            d2_live_request <= d1_live & d1_request & ~d1_error;
+            d2_live_end <= d1_live & d1_eob & ~d1_error;
+            d2_live_error <= d1_live & d1_error;
         end
     end
 
     always @(posedge clock) begin
         d2_group <= d1_group;
         d2_kind <= d1_kind;
-        d2_active <= d1_active;
         d2_consumed <= d1_consumed;
         d2_code_length <= d1_coded ? d1_code_length : 4'd0;
         d2_extra_count <= d1_extra_count;
         d2_symbol <= d1_symbol;
         d2_alphabet <= d1_coded & d1_alphabet;
         d2_next_alphabet <= d1_length;
-        d2_eob <= d1_eob & ~d1_error;
-        d2_err <= d1_error;
         d2_err_code <= d1_code;
-        d2_req <= d1_request;
         d2_remaining <= d1_fill ? 6'd0 : d1_remaining;
         d2_real_left <= d1_fill ? 6'd0 : d1_real_left;
     end
@@ -296,15 +288,13 @@ module lane_slot #(
         end
     end
 
-    wire d2_live = d2_valid & d2_active;
-
-    assign d2_request      = d2_live & d2_req & ~d2_err;
-    assign d2_end_of_block = d2_live & d2_eob;
-    assign d2_error        = d2_live & d2_err;
+    assign d2_request      = d2_live_request;
+    assign d2_end_of_block = d2_live_end;
+    assign d2_error        = d2_live_error;
     assign d2_error_code   = d2_err_code;
 
-    wire consume = d2_live & ~kill & ~d2_err;
-    wire take    = d2_request & ~kill;
+    wire consume = d2_live_consume & ~kill;
+    wire take    = d2_live_request & ~kill;
     wire deliver = consume & (d2_kind != KIND_FILL);
 
     wire [63:0] shifted_bits = (d2_kind == KIND_FILL) ? 64'd0 : (d2_bits >> d2_consumed);
@@ -331,13 +321,15 @@ module lane_slot #(
     assign symbol_extra    = {13{deliver}} & extra_field[12:0] & extra_mask;
 
     // Alphabet state
-    always @(posedge clock) begin : alphabet_write
+    wire alphabet_write = consume & (d2_kind != KIND_STORED);
+
+    always @(posedge clock) begin : alphabet_update
         integer g;
 
         for (g = 0; g < GROUPS; g = g + 1) begin
             if (reset) begin
                 alphabet[g] <= 1'b0;
-            end else if (consume && d2_group[g] && d2_kind != KIND_STORED) begin
+            end else if (alphabet_write && d2_group[g]) begin
                 alphabet[g] <= d2_next_alphabet;
             end
         end
@@ -402,6 +394,54 @@ module lane_slot #(
                 real_count[g] <= lane0_load_real;
             end
         end
+    end
+
+    // =========================================================================
+    // Lane of the next issue
+    // =========================================================================
+
+    // The lane that tile control issues next is selected a cycle ahead, from
+    // the values that its state holds after this edge, so that D0 starts
+    // from registers and not from the group mux.
+    reg [14:0] stage_low;
+    reg [5:0]  stage_count;
+    reg [5:0]  stage_real;
+    reg        stage_alphabet;
+
+    always @* begin : lane_stage
+        integer g;
+
+        stage_low = 15'd0;
+        stage_count = 6'd0;
+        stage_real = 6'd0;
+        stage_alphabet = 1'b0;
+        for (g = 0; g < GROUPS; g = g + 1) begin
+            stage_low = stage_low | ({15{stage_group[g]}} & reservoir[g][14:0]);
+            stage_count = stage_count | ({6{stage_group[g]}} & bit_count[g]);
+            stage_real = stage_real | ({6{stage_group[g]}} & real_count[g]);
+            stage_alphabet = stage_alphabet | (stage_group[g] & alphabet[g]);
+        end
+
+        if (d3_valid && (d3_group & stage_group) != {GROUPS{1'b0}}) begin
+            stage_low = written_bits[14:0];
+            stage_count = written_count;
+            stage_real = written_real;
+        end else if (lane0_load && stage_group[0]) begin
+            stage_low = lane0_load_bits[14:0];
+            stage_count = lane0_load_count;
+            stage_real = lane0_load_real;
+        end
+
+        if (alphabet_write && (d2_group & stage_group) != {GROUPS{1'b0}}) begin
+            stage_alphabet = d2_next_alphabet;
+        end
+    end
+
+    always @(posedge clock) begin
+        select_low <= stage_low;
+        select_count <= stage_count;
+        select_real <= stage_real;
+        select_alphabet <= stage_alphabet;
     end
 
 endmodule

@@ -84,15 +84,20 @@ module refill_window #(
     assign group_error_code   = first_code;
 
     // Word position of each slot's grant
+    // A slot behind a lane event takes no word, so its position counts the
+    // requests before it and leaves the events out of the window select.
     reg [3:0] position [0:SLOTS-1];
+    reg [3:0] requested;
     reg [3:0] granted;
 
     always @* begin : grant_positions
         integer s;
 
+        requested = 4'd0;
         granted = 4'd0;
         for (s = 0; s < SLOTS; s = s + 1) begin
-            position[s] = granted;
+            position[s] = requested;
+            requested = requested + {3'd0, d2_request[s]};
             granted = granted + {3'd0, take[s]};
         end
     end

@@ -16,7 +16,7 @@ module stream_input (
     output reg         skid_last,
     input              skid_pop,
 
-    output reg [31:0]  beat_count
+    output [31:0]      beat_count
 );
 
     reg [511:0] second_data;
@@ -27,17 +27,19 @@ module stream_input (
     wire [1:0] count_next = skid_count + {1'b0, accept} - {1'b0, skid_pop};
 
     // Entries
+    // The first entry's source is chosen by the count alone, so that tvalid
+    // reaches the 512 data flops only through their clock-gate enable.
     wire load_first  = accept & ((skid_count == 2'd0) | ((skid_count == 2'd1) & skid_pop));
     wire load_second = accept & ~load_first;
     wire move_second = skid_pop & (skid_count == 2'd2);
 
+    wire [511:0] first_data = (skid_count == 2'd2) ? second_data : s_axis_tdata;
+    wire         first_last = (skid_count == 2'd2) ? second_last : s_axis_tlast;
+
     always @(posedge clock) begin
-        if (load_first) begin
-            skid_data <= s_axis_tdata;
-            skid_last <= s_axis_tlast;
-        end else if (move_second) begin
-            skid_data <= second_data;
-            skid_last <= second_last;
+        if (load_first | move_second) begin
+            skid_data <= first_data;
+            skid_last <= first_last;
         end
         if (load_second) begin
             second_data <= s_axis_tdata;
@@ -57,11 +59,30 @@ module stream_input (
     end
 
     // Beats accepted
+    // The count takes each beat a cycle late, from a register, and the value
+    // read adds the beat still in flight, so a read sees every beat accepted
+    // before its clock edge. Only the low byte adds. The high bits choose
+    // between two registers, so the read path holds no long carry.
+    reg        beat_taken;
+    reg [7:0]  beat_low;
+    reg [23:0] beat_high;
+    reg [23:0] beat_high_plus;
+
+    wire [8:0] beat_low_sum = {1'b0, beat_low} + {8'd0, beat_taken};
+
+    assign beat_count = {beat_low_sum[8] ? beat_high_plus : beat_high, beat_low_sum[7:0]};
+
     always @(posedge clock) begin
         if (reset) begin
-            beat_count <= 32'd0;
-        end else if (accept) begin
-            beat_count <= beat_count + 32'd1;
+            beat_taken <= 1'b0;
+            beat_low <= 8'd0;
+            beat_high <= 24'd0;
+            beat_high_plus <= 24'd1;
+        end else begin
+            beat_taken <= accept;
+            beat_low <= beat_count[7:0];
+            beat_high <= beat_count[31:8];
+            beat_high_plus <= beat_count[31:8] + 24'd1;
         end
     end
 

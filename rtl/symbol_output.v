@@ -25,8 +25,8 @@ module symbol_output #(
     input                      m_sym_ready,
 
     output                     marker_sent,
-    output reg [31:0]          symbol_count,
-    output reg [31:0]          stall_count
+    output [31:0]              symbol_count,
+    output [31:0]              stall_count
 );
 
 
@@ -123,17 +123,44 @@ module symbol_output #(
     // Counters
     // =========================================================================
 
+    // Each count takes its event a cycle late, from a register, so that
+    // m_sym_ready meets no adder. The value read adds the event still in
+    // flight. Only the low byte adds. The high bits choose between two
+    // registers, so the read path holds no long carry.
+    reg [3:0]  symbols_sent;
+    reg        stall_seen;
+    reg [7:0]  symbol_low;
+    reg [23:0] symbol_high;
+    reg [23:0] symbol_high_plus;
+    reg [7:0]  stall_low;
+    reg [23:0] stall_high;
+    reg [23:0] stall_high_plus;
+
+    wire [8:0] symbol_low_sum = {1'b0, symbol_low} + {5'd0, symbols_sent};
+    wire [8:0] stall_low_sum  = {1'b0, stall_low} + {8'd0, stall_seen};
+
+    assign symbol_count = {symbol_low_sum[8] ? symbol_high_plus : symbol_high, symbol_low_sum[7:0]};
+    assign stall_count  = {stall_low_sum[8] ? stall_high_plus : stall_high, stall_low_sum[7:0]};
+
     always @(posedge clock) begin
         if (reset) begin
-            symbol_count <= 32'd0;
-            stall_count <= 32'd0;
+            symbols_sent <= 4'd0;
+            stall_seen <= 1'b0;
+            symbol_low <= 8'd0;
+            symbol_high <= 24'd0;
+            symbol_high_plus <= 24'd1;
+            stall_low <= 8'd0;
+            stall_high <= 24'd0;
+            stall_high_plus <= 24'd1;
         end else begin
-            if (out_valid && m_sym_ready) begin
-                symbol_count <= symbol_count + {28'd0, out_symbols};
-            end
-            if (out_valid && !m_sym_ready) begin
-                stall_count <= stall_count + 32'd1;
-            end
+            symbols_sent <= (out_valid & m_sym_ready) ? out_symbols : 4'd0;
+            stall_seen <= out_valid & ~m_sym_ready;
+            symbol_low <= symbol_count[7:0];
+            symbol_high <= symbol_count[31:8];
+            symbol_high_plus <= symbol_count[31:8] + 24'd1;
+            stall_low <= stall_count[7:0];
+            stall_high <= stall_count[31:8];
+            stall_high_plus <= stall_count[31:8] + 24'd1;
         end
     end
 

@@ -59,8 +59,13 @@ module table_builder (
     reg        distance_over;
     reg        distance_short;
 
-    wire [134:0] counts = alphabet ? distance_counts : literal_counts;
-    wire [8:0]   count  = counts[9*(length-4'd1) +: 9];
+    // The count of each length is fetched a step ahead into a register, so
+    // that the length select and the limit adder are not in series.
+    reg  [8:0]   count;
+    wire [3:0]   length_following   = (length == 4'd15) ? 4'd1 : length + 4'd1;
+    wire         alphabet_following = alphabet | (length == 4'd15);
+    wire [134:0] counts_following   = alphabet_following ? distance_counts : literal_counts;
+    wire [8:0]   count_following    = counts_following[9*(length_following-4'd1) +: 9];
 
     wire [16:0]        limit_now  = code_base + {8'd0, count};
     wire signed [17:0] room_next  = (code_room <<< 1) - $signed({9'd0, count});
@@ -83,6 +88,7 @@ module table_builder (
     reg        staged_valid;
     reg [19:0] word;
     reg        word_valid;
+    reg [8:0]  symbol_base;
     reg [4:0]  pending;
     reg [3:0]  flush_length;
     reg        flush_final;
@@ -124,10 +130,7 @@ module table_builder (
     end
 
     wire [3:0] entry_length  = word[4*entry_number +: 4];
-    wire [8:0] entry_index   = word_base + {6'd0, entry_number};
-    wire [8:0] entry_symbol  = phase ? entry_index - literal_total : entry_index;
-    wire [4:0] entry_slot    = {phase, entry_length};
-    wire [8:0] entry_place   = next_position[entry_slot];
+    wire [8:0] entry_symbol  = symbol_base + {6'd0, entry_number};
     wire       placing       = (state == B_PLACE) & word_valid & (eligible != 5'd0);
 
     // Extra-bit count of a symbol
@@ -153,6 +156,30 @@ module table_builder (
     wire next_word     = word_done & ~go_flush;
     wire load_word     = (state == B_PLACE) & staged_valid & (~word_valid | next_word);
     wire [8:0] loaded_base = word_valid ? word_base + 9'd5 : word_base;
+    wire [8:0] loaded_symbol = word_valid ? symbol_base + 9'd5 : symbol_base;
+
+    // Entry placed in the cycle after its selection. Only this stage reads
+    // and advances the run positions, so entries of one length in
+    // consecutive cycles need no bypass.
+    reg        place_valid;
+    reg [3:0]  place_length;
+    reg [15:0] place_value;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            place_valid <= 1'b0;
+        end else begin
+            place_valid <= placing;
+        end
+    end
+
+    always @(posedge clock) begin
+        place_length <= entry_length;
+        place_value <= entry_value;
+    end
+
+    wire [4:0] place_slot  = {phase, place_length};
+    wire [8:0] entry_place = next_position[place_slot];
 
     // Build SRAM
     reg        build_write;
@@ -172,9 +199,10 @@ module table_builder (
         .read_data  (build_read_data)
     );
 
+    // Flush step 0 writes nothing and lets the last placement finish
     wire [8:0]  flush_place = next_position[{phase, flush_length}];
-    wire        flush_write = (state == B_FLUSH) & (flush_place[1:0] != 2'd0);
-    wire        place_write = placing & (entry_place[1:0] == 2'd3);
+    wire        flush_write = (state == B_FLUSH) & (flush_length != 4'd0) & (flush_place[1:0] != 2'd0);
+    wire        place_write = place_valid & (entry_place[1:0] == 2'd3);
 
     always @(posedge clock) begin
         if (reset) begin
@@ -190,16 +218,16 @@ module table_builder (
             build_word <= {16'd0, accumulator[flush_length]};
         end else begin
             build_address <= entry_place[8:2];
-            build_word <= {entry_value, accumulator[entry_length]};
+            build_word <= {place_value, accumulator[place_length]};
         end
     end
 
     always @(posedge clock) begin
-        if (placing) begin
+        if (place_valid) begin
             case (entry_place[1:0])
-                2'd0:    accumulator[entry_length][15:0] <= entry_value;
-                2'd1:    accumulator[entry_length][31:16] <= entry_value;
-                2'd2:    accumulator[entry_length][47:32] <= entry_value;
+                2'd0:    accumulator[place_length][15:0] <= place_value;
+                2'd1:    accumulator[place_length][31:16] <= place_value;
+                2'd2:    accumulator[place_length][47:32] <= place_value;
                 default: ;
             endcase
         end
@@ -252,6 +280,10 @@ module table_builder (
             copy_read <= 1'b0;
             copy_returned <= 1'b0;
 
+            if (place_valid) begin
+                next_position[place_slot] <= entry_place + 9'd1;
+            end
+
             case (state)
                 B_IDLE: begin
                     if (build_start) begin
@@ -261,6 +293,7 @@ module table_builder (
                         code_base <= 17'd0;
                         code_room <= 18'sd1;
                         run_position <= 9'd0;
+                        count <= literal_counts[8:0];
                         build_error <= 1'b0;
                         build_error_code <= 3'd0;
                     end else if (copy_start) begin
@@ -274,6 +307,7 @@ module table_builder (
                     offset[{alphabet, length}] <= run_position - code_base[8:0];
                     next_position[{alphabet, length}] <= run_position;
                     run_position <= run_position + run_size;
+                    count <= count_following;
                     if (length == 4'd15) begin
                         if (alphabet) begin
                             distance_over <= (room_after < 0);
@@ -318,6 +352,7 @@ module table_builder (
                         read_address <= 6'd0;
                         word_valid <= 1'b0;
                         word_base <= 9'd0;
+                        symbol_base <= 9'd0;
                     end
                 end
 
@@ -325,13 +360,11 @@ module table_builder (
                     if (read_now) begin
                         read_address <= read_address + 6'd1;
                     end
-                    if (placing) begin
-                        next_position[entry_slot] <= entry_place + 9'd1;
-                    end
                     if (load_word) begin
                         word <= staged_word;
                         word_valid <= 1'b1;
                         word_base <= loaded_base;
+                        symbol_base <= loaded_symbol;
                         boundary_word <= ({1'b0, loaded_base} + 10'd5 >= {1'b0, literal_total});
                         last_word <= ({1'b0, loaded_base} + 10'd5 >= {1'b0, total_lengths});
                         for (i = 0; i < 5; i = i + 1) begin
@@ -342,6 +375,7 @@ module table_builder (
                         if (next_word) begin
                             word_valid <= 1'b0;
                             word_base <= word_base + 9'd5;
+                            symbol_base <= symbol_base + 9'd5;
                         end
                         if (placing) begin
                             pending <= pending & ~lowest;
@@ -349,7 +383,7 @@ module table_builder (
                     end
                     if (go_flush) begin
                         state <= B_FLUSH;
-                        flush_length <= 4'd1;
+                        flush_length <= 4'd0;
                         flush_final <= phase;
                     end
                 end
@@ -363,6 +397,7 @@ module table_builder (
                         end else begin
                             state <= B_PLACE;
                             phase <= 1'b1;
+                            symbol_base <= word_base - literal_total;
                         end
                     end
                 end

@@ -17,6 +17,7 @@ module tile_control #(
 
     output reg                issue_valid,
     output reg [32/SLOTS-1:0] issue_group,
+    output reg [32/SLOTS-1:0] stage_group,
     output reg [1:0]          issue_kind,
     output reg [SLOTS-1:0]    issue_active,
     output                    cancel,
@@ -55,9 +56,9 @@ module tile_control #(
     output                    enable_output,
     output                    tile_active,
 
-    output reg [31:0]         tile_count,
-    output reg [31:0]         block_count,
-    output reg [31:0]         error_count
+    output [31:0]             tile_count,
+    output [31:0]             block_count,
+    output [31:0]             error_count
 );
 
     localparam GROUPS = 32 / SLOTS;
@@ -180,6 +181,15 @@ module tile_control #(
             in_d1 <= issue_valid & ~cancel;
             in_d2 <= in_d1 & ~cancel;
             in_d3 <= in_d2;
+        end
+    end
+
+    // Group that the next issue will carry, for the slots' lane staging
+    always @* begin : stage_decode
+        integer s;
+
+        for (s = 0; s < GROUPS; s = s + 1) begin
+            stage_group[s] = (next_group == s[2:0]);
         end
     end
 
@@ -407,21 +417,58 @@ module tile_control #(
 
     wire block_ended = ((state == S_DECODE) & group_end_of_block & ~error_now) | (drained & count_block);
 
+    // Each count takes its event a cycle late, from a register, so that
+    // m_sym_ready and the lane events meet no adder. The value read adds the
+    // event still in flight. Only the low byte adds. The high bits choose
+    // between two registers, so the read path holds no long carry.
+    reg        tile_ended;
+    reg        tile_failed;
+    reg        block_seen;
+    reg [7:0]  tile_low;
+    reg [23:0] tile_high;
+    reg [23:0] tile_high_plus;
+    reg [7:0]  block_low;
+    reg [23:0] block_high;
+    reg [23:0] block_high_plus;
+    reg [7:0]  error_low;
+    reg [23:0] error_high;
+    reg [23:0] error_high_plus;
+
+    wire [8:0] tile_low_sum  = {1'b0, tile_low} + {8'd0, tile_ended};
+    wire [8:0] block_low_sum = {1'b0, block_low} + {8'd0, block_seen};
+    wire [8:0] error_low_sum = {1'b0, error_low} + {8'd0, tile_failed};
+
+    assign tile_count  = {tile_low_sum[8] ? tile_high_plus : tile_high, tile_low_sum[7:0]};
+    assign block_count = {block_low_sum[8] ? block_high_plus : block_high, block_low_sum[7:0]};
+    assign error_count = {error_low_sum[8] ? error_high_plus : error_high, error_low_sum[7:0]};
+
     always @(posedge clock) begin
         if (reset) begin
-            tile_count <= 32'd0;
-            block_count <= 32'd0;
-            error_count <= 32'd0;
+            tile_ended <= 1'b0;
+            tile_failed <= 1'b0;
+            block_seen <= 1'b0;
+            tile_low <= 8'd0;
+            tile_high <= 24'd0;
+            tile_high_plus <= 24'd1;
+            block_low <= 8'd0;
+            block_high <= 24'd0;
+            block_high_plus <= 24'd1;
+            error_low <= 8'd0;
+            error_high <= 24'd0;
+            error_high_plus <= 24'd1;
         end else begin
-            if (tile_done) begin
-                tile_count <= tile_count + 32'd1;
-            end
-            if (tile_done && tile_error) begin
-                error_count <= error_count + 32'd1;
-            end
-            if (block_ended) begin
-                block_count <= block_count + 32'd1;
-            end
+            tile_ended <= tile_done;
+            tile_failed <= tile_done & tile_error;
+            block_seen <= block_ended;
+            tile_low <= tile_count[7:0];
+            tile_high <= tile_count[31:8];
+            tile_high_plus <= tile_count[31:8] + 24'd1;
+            block_low <= block_count[7:0];
+            block_high <= block_count[31:8];
+            block_high_plus <= block_count[31:8] + 24'd1;
+            error_low <= error_count[7:0];
+            error_high <= error_count[31:8];
+            error_high_plus <= error_count[31:8] + 24'd1;
         end
     end
 
