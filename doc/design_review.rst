@@ -20,23 +20,23 @@ Bench runs are named by their plusargs.
    =====  ========  ================================================  ================================================  ===========================================
    No.    Severity  Failing case                                      Fix                                               Covered by
    =====  ========  ================================================  ================================================  ===========================================
-   R1     serious   Both resets from a random state with no tile      Unit clock gates are held open while their        Bench ``test=resets``; gate-level runs from
-                    active: closed unit gates keep the synchronous    domain's synchronized reset is asserted; the      random starts (signoff gatesim)
+   R1     serious   Both resets from a random state with no tile      Unit clock gates are held open while their        Bench ``test=reset_*`` runs from random
+                    active: closed unit gates keep the synchronous    domain's synchronized reset is asserted; the      registers; ``make xcheck``; gate-level runs (not yet run)
                     reset from the queue, slots and output            minimum reset length includes the gate
                     registers, and ``m_sym_valid`` rises with
                     random data after release
-   R2     serious   ``rst_cfg_n`` alone after a finished tile         Either reset clears both ends of the start        Bench ``test=resets``
+   R2     serious   ``rst_cfg_n`` alone after a finished tile         Either reset clears both ends of the start        Bench ``test=reset_cfg`` and ``test=reset_done``
                     returns the start toggle to 0 while the core      handshake; each synchronized reset is retimed
                     copy stays 1, so an unwritten tile starts;        into the other domain; a start during core
                     ``rst_core_n`` alone repeats the last start       reset gets SLVERR
-   R3     serious   ``m_sym_ready`` registered at the pin: ready      The three ready inputs drive their output         Bench ``test=ready``; port budget of
+   R3     serious   ``m_sym_ready`` registered at the pin: ready      The three ready inputs drive their output         Bench ``test=random`` and ``test=control``; port budget of
                     1, 1, 0, 1, 1 loses one group and repeats         registers' load enables directly; a registered    ``m_sym_ready`` in signoff timing
                     another; ``bready`` and ``rready`` repeat a       copy of ``m_sym_ready`` feeds the credits
                     response the same way
    R4     serious   Issue waited for 32 words in the window, so it    Issue tests queue occupancy, counting the SRAM,   Bench ``test=workload`` figure;
                     stopped far too often, and after the last beat    or the tile-end mark within it; zeros past the    ``test=errors`` (truncation, last tile
                     of the last tile no group could issue             mark, truncation error if decoded                 with no beat after it)
-   R5     serious   Ready held low at tile end: the output gate       The output gate stays open, and ``idle`` low,     Bench ``test=ready``
+   R5     serious   Ready held low at tile end: the output gate       The output gate stays open, and ``idle`` low,     Bench ``test=control``: ready low across the tile end
                     closes with ``m_sym_valid`` at 1 and the beat     until the output queue is empty and
                     is taken every cycle; ``idle`` rises early        ``m_sym_valid`` is 0
    R6     serious   End-of-block in lane 13 found at D1: lane 0 is    The header is read only after the end-of-block    Bench ``test=blocks``: end-of-block in
@@ -59,15 +59,15 @@ Bench runs are named by their plusargs.
                     pass; with end-of-block in lane 5, lanes 0 to 4   next header                                       bytes of every good tile
                     and lanes 6 to 31 still owe distances, and the
                     next header would read them as a block type
-   R13    serious   Beats that arrive before a tile's start are       The input queue's gate opens while the stream     Bench ``test=control``: beats sent before
-                    handed over to a clock-gated queue and lost       input holds a beat; a beat is handed over only    START
+   R13    serious   Beats that arrive before a tile's start are       The input queue's gate opens while the stream     Bench ``test=starve``, last phase: 13 tiles
+                    handed over to a clock-gated queue and lost       input holds a beat; a beat is handed over only    whose beats arrive before START
                                                                       in a cycle in which the queue is clocked
-   R14    serious   A legal block with no distance codes, or one      A distance code with no codes, or one code of     Bench ``test=blocks``: both kinds of block
+   R14    serious   A legal block with no distance codes, or one      A distance code with no codes, or one code of     Bench ``test=blocks``: both kinds of block;
                     distance code of length 1, fails a plain          length 1, is legal; an unassigned code is an
-                    completeness check                                error only when a lane meets it
-   R15    serious   After an error nothing removes the rest of the    After the data's end or an error, the block       Bench ``test=errors``: every failing tile is
-                    failed tile, so the next tile starts inside it    discards beats through ``tlast`` before the       followed by a good one
-                                                                      marker and before another tile can start
+                    completeness check                                error only when a lane meets it                   ``test=errors``: unassigned codes met
+   R15    serious   After an error nothing removes the rest of the    After the data's end or an error, the block       Bench ``test=errors``: a long tile with an
+                    failed tile, so the next tile starts inside it    discards beats through ``tlast`` before the       early error; every failing tile is followed
+                                                                      marker and before another tile can start          by a good one
    R16    minor     The fakeram macros have no write mask, so a       Each code length's run of entries starts at a     Bench ``test=blocks`` and
                     sorted list packed four entries a word needs      multiple of four; 512 entries hold the padded     ``test=workload``: every decoded symbol
                     read-modify-write where runs share a word         lists                                             compared with the model

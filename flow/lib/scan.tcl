@@ -155,6 +155,36 @@ proc snake_order {items band_height reversed} {
     return $ordered
 }
 
+# A flop that samples another domain is moved to just ahead of the flop that
+# it feeds, so that a synchronizer stage drives only its next stage and no
+# chain ends on it
+proc follow_synchronizers {members source} {
+    set moved [dict create]
+    foreach inst $members {
+        set from [driving_flop [[$inst findITerm D] getNet]]
+        if {$from eq "" || [clock_source [$from findITerm CLK]] eq $source} continue
+        set follower ""
+        set loads [[[$inst findITerm QN] getNet] getITerms]
+        foreach load $loads {
+            set next [$load getInst]
+            if {[[$load getMTerm] getName] eq "A" && [regexp {^(BUF|INV)} [[$next getMaster] getName]]} {
+                lappend loads {*}[[[$next findITerm Y] getNet] getITerms]
+            } elseif {[[$load getMTerm] getName] eq "D" && [lsearch -exact $members $next] >= 0} {
+                set follower $next
+            }
+        }
+        if {$follower ne ""} { dict set moved $inst $follower }
+    }
+    set followers [dict values $moved]
+    set result {}
+    foreach inst $members {
+        if {[lsearch -exact $followers $inst] >= 0} continue
+        lappend result $inst
+        if {[dict exists $moved $inst]} { lappend result [dict get $moved $inst] }
+    }
+    return $result
+}
+
 # Chains are cut from the placed scan flops of each clock domain (a port and
 # every gated branch behind it), in numbers that follow the domains' sizes and
 # with lengths that differ by one flop at most. A domain's flops are cut into
@@ -230,41 +260,10 @@ proc stitch_scan_chains {in_bus out_bus report_file} {
     }
     set chains [lsort -integer -index 0 $chains]
 
-    # A flop that samples another domain is followed by the flop that it
-    # feeds, so that a synchronizer stage drives only its next stage and no
-    # chain ends on it
-    set domain_of [dict create]
-    foreach chain $chains {
-        foreach inst [lindex $chain 2] { dict set domain_of [$inst getName] [lindex $chain 1] }
-    }
     set ordered_chains {}
     foreach chain $chains {
         lassign $chain centre source members
-        set moved [dict create]
-        foreach inst $members {
-            set from [driving_flop [[$inst findITerm D] getNet]]
-            if {$from eq "" || ![dict exists $domain_of [$from getName]]} continue
-            if {[dict get $domain_of [$from getName]] eq $source} continue
-            set follower ""
-            set loads [[[$inst findITerm QN] getNet] getITerms]
-            foreach load $loads {
-                set next [$load getInst]
-                if {[[$load getMTerm] getName] eq "A" && [regexp {^(BUF|INV)} [[$next getMaster] getName]]} {
-                    lappend loads {*}[[[$next findITerm Y] getNet] getITerms]
-                } elseif {[[$load getMTerm] getName] eq "D" && [lsearch -exact $members $next] >= 0} {
-                    set follower $next
-                }
-            }
-            if {$follower ne ""} { dict set moved $inst $follower }
-        }
-        set followers [dict values $moved]
-        set result {}
-        foreach inst $members {
-            if {[lsearch -exact $followers $inst] >= 0} continue
-            lappend result $inst
-            if {[dict exists $moved $inst]} { lappend result [dict get $moved $inst] }
-        }
-        lappend ordered_chains [list $source $result]
+        lappend ordered_chains [list $source [follow_synchronizers $members $source]]
     }
 
     # Wiring: scan_in to the first SI, each QN to the next SI, the last QN to
@@ -338,5 +337,201 @@ proc stitch_scan_chains {in_bus out_bus report_file} {
     }
 
     puts "scan: $flop_total flops in $chain_count chains, [dict size $domains] clock domains"
+    puts [exec cat $report_file]
+}
+
+# =============================================================================
+# Reordering on the clock tree
+# =============================================================================
+
+# Loads reached from a net through buffers alone
+proc buffered_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+# Flops of a chain in shift order, from its scan input port
+proc chain_members {in_port} {
+    set net [[[ord::get_db_block] findBTerm $in_port] getNet]
+    set members {}
+    while {1} {
+        set next ""
+        foreach iterm [buffered_loads $net] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+        }
+        if {$next eq "" || [llength $members] > 100000} break
+        lappend members $next
+        set net [[$next findITerm QN] getNet]
+    }
+    return $members
+}
+
+# The load on a chain's last QN net that leads, through buffers, to the port
+proc chain_tail {last out_port} {
+    foreach iterm [[[$last findITerm QN] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        for {set depth 0} {$depth < 16} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $out_port} { return $iterm }
+            }
+            set follow ""
+            foreach load [$net getITerms] {
+                set next [$load getInst]
+                if {![$load isOutputSignal] && [string match BUF* [[$next getMaster] getName]]} { set follow $next }
+            }
+            if {$follow eq ""} break
+            set net [[$follow findITerm Y] getNet]
+        }
+    }
+    return ""
+}
+
+proc early_clock_arrival {inst} {
+    return [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
+}
+
+# After the tree, each chain keeps its flops and its ports but is reordered
+# leaf by leaf. A link between two flops of one leaf holds by itself; a link
+# between leaves loses the skew when the next leaf is clocked later. Leaves
+# are taken greedily by distance in um plus weight times the lateness in ps
+# at the fast corner beyond tolerance, and each leaf's flops by nearest
+# neighbour.
+proc reorder_scan_chains {in_bus out_bus weight tolerance report_file} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set handle [open $report_file w]
+    puts $handle [format "%-6s %8s %7s %12s %12s" chain flops leaves "later links" "worst ps"]
+
+    for {set index 0} {[$block findBTerm "$in_bus\[$index\]"] ne "NULL"} {incr index} {
+        set members [chain_members "$in_bus\[$index\]"]
+        if {![llength $members]} continue
+        set source [clock_source [[lindex $members 0] findITerm CLK]]
+        set head [[[lindex $members 0] findITerm SI] getNet]
+        set tail [chain_tail [lindex $members end] "$out_bus\[$index\]"]
+        if {$tail eq ""} { error "scan: chain $index has no path to $out_bus\[$index\]" }
+
+        # Leaves with their flops, fast arrival and centre
+        set leaves [dict create]
+        foreach inst $members {
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set arrival [dict create]
+        set centre [dict create]
+        dict for {leaf flops} $leaves {
+            set times [lmap inst $flops {early_clock_arrival $inst}]
+            dict set arrival $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set sum_x 0
+            set sum_y 0
+            foreach inst $flops {
+                lassign [instance_centre $inst] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            dict set centre $leaf [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+        }
+
+        # Leaves, starting next to the first flop of the placed order
+        lassign [instance_centre [lindex $members 0]] x y
+        set current ""
+        set remaining [dict keys $leaves]
+        set ordered {}
+        set later 0
+        set worst 0.0
+        while {[llength $remaining]} {
+            set best ""
+            set best_cost 0
+            foreach leaf $remaining {
+                lassign [dict get $centre $leaf] leaf_x leaf_y
+                set cost [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+                if {$current ne ""} {
+                    set cost [expr {$cost + $weight * max(0.0, [dict get $arrival $leaf] - [dict get $arrival $current] - $tolerance)}]
+                }
+                if {$best eq "" || $cost < $best_cost} {
+                    set best $leaf
+                    set best_cost $cost
+                }
+            }
+            if {$current ne ""} {
+                set lateness [expr {[dict get $arrival $best] - [dict get $arrival $current]}]
+                if {$lateness > $tolerance} { incr later }
+                set worst [expr {max($worst, $lateness)}]
+            }
+
+            # Flops of the leaf by nearest neighbour
+            set flops [dict get $leaves $best]
+            while {[llength $flops]} {
+                set nearest 0
+                set nearest_distance -1
+                for {set position 0} {$position < [llength $flops]} {incr position} {
+                    lassign [instance_centre [lindex $flops $position]] flop_x flop_y
+                    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+                    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+                        set nearest $position
+                        set nearest_distance $distance
+                    }
+                }
+                set inst [lindex $flops $nearest]
+                set flops [lreplace $flops $nearest $nearest]
+                lappend ordered $inst
+                lassign [instance_centre $inst] x y
+            }
+            set current $best
+            set remaining [lsearch -all -inline -not -exact $remaining $best]
+        }
+        set ordered [follow_synchronizers $ordered $source]
+
+        # Rewiring; the tail buffer takes the new last flop
+        foreach inst $ordered {
+            [$inst findITerm SI] disconnect
+        }
+        set previous $head
+        foreach inst $ordered {
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        $tail disconnect
+        $tail connect $previous
+
+        puts $handle [format "%-6d %8d %7d %12d %12.1f" $index [llength $ordered] [dict size $leaves] $later $worst]
+    }
+    close $handle
+
+    # Buffers left driving nothing go
+    set removed 0
+    while {1} {
+        set idle {}
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+                lappend idle $inst
+            }
+        }
+        if {![llength $idle]} break
+        foreach inst $idle {
+            set output [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} { odb::dbNet_destroy $output }
+            incr removed
+        }
+    }
+    puts "scan: chains reordered by clock leaf, $removed link buffers removed"
     puts [exec cat $report_file]
 }
