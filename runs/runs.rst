@@ -1,0 +1,30 @@
+..
+   ===========================================================================
+   runs.rst : table of implementation runs
+   ===========================================================================
+
+=====================================
+GDeflate Front End, Table of Runs
+=====================================
+
+1. Runs
+=======
+
+Each row is one run of the flow at 1.25 ns. Setup figures are at the slow corner
+and hold figures at the fast corner, with ideal clocks before the clock tree.
+Area is standard-cell area in um2. Overflow and DRC count are given once
+routing has run. A record of each run that decided something is in this folder
+under the run's number.
+
+.. table:: Runs
+
+   ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================
+   No.  Commit       Outline  Stage     WNS (ps)   TNS (ps)  Hold WNS  Overf  DRC       Note
+   ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================
+   01   fd7ad6a      base     3_place   -166.7     -1,128.6  -14.0     .      .         Area 11,132.8; input to counter path
+   02   working      short    3_place   +77.1      0         -14.2     .      .         Area 11,128.4; code-length macro faced west
+   03   726c287      base     3_place   +86.7      0         -13.4     .      .         Area 11,185.3; RTL paths shortened
+   04   726c287      base     3_place   +86.7      0         -13.4     .      .         Area 11,185.3; 42.0% in 260.28 x 130.14
+   04   726c287      short    3_place   +63.8      0         -13.5     .      .         Area 11,206.6; 46.2% in 260.28 x 120.96
+   05   fd7ad6a      base     4_cts     -186.5     -1,441.1  +5.0      .      .         Trial tree on run 01; 345 ps of skew
+   ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================
