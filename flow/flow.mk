@@ -42,6 +42,8 @@ global:    $(FLOW_OUT)/3_global.odb
 place:     $(FLOW_OUT)/3_place.odb
 cts:       $(FLOW_OUT)/4_cts.odb
 route:     $(FLOW_OUT)/5_route.odb
+finish:    $(FLOW_OUT)/6_final.odb
+gds:       $(FLOW_OUT)/6_final.gds
 
 # =============================================================================
 # Content stamps
@@ -114,7 +116,7 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_place.stamp
 	$(call RUN_OPENROAD,$(FLOW_OUT)/logs/3_place.log) flow/lib/place.tcl
 
 $(FLOW_OUT)/4_cts.stamp: $(FLOW_OUT)/3_place.odb FORCE
-	$(call stamp,$@,$(FLOW_OUT)/3_place.odb $(OPEN_SCRIPTS) flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl)
+	$(call stamp,$@,$(FLOW_OUT)/3_place.odb $(OPEN_SCRIPTS) flow/lib/cts.tcl flow/lib/scan.tcl $(BLOCK_DIR)/clock.tcl)
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/4_cts.stamp
 	$(call RUN_OPENROAD,$(FLOW_OUT)/logs/4_cts.log) flow/lib/cts.tcl
@@ -126,6 +128,38 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_route.stamp
 	$(call RUN_OPENROAD,$(FLOW_OUT)/logs/5_route.log) flow/lib/route.tcl
 
 # =============================================================================
+# Fill, hand-off views and GDS
+# =============================================================================
+
+$(FLOW_OUT)/6_final.stamp: $(FLOW_OUT)/5_route.odb FORCE
+	$(call stamp,$@,$(FLOW_OUT)/5_route.odb $(OPEN_SCRIPTS) flow/lib/finish.tcl)
+
+# Also writes 6_final.def, .v, .sdc and .spef
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.stamp
+	$(call RUN_OPENROAD,$(FLOW_OUT)/logs/6_final.log) flow/lib/finish.tcl
+
+# KLayout reads the LEFs named in its technology file from the DEF's folder
+# unless the paths are absolute, and loses the vias otherwise
+KIT_DIR    := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS   := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,fakeram7_64x256 fakeram7_128x64 fakeram7_64x21,$(KIT_DIR)/lef/$(macro).lef)
+KIT_GDS    := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_OUT)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(FLOW_OUT)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+# The kit ships no layout for the fakeram macros, so their cells stay empty
+# and are checked as black boxes
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram7_.*' $(PINNED) klayout -zz -rd design_name=$(DESIGN) \
+	    -rd in_def=$(FLOW_OUT)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
+	    -rd out_file=$@.part -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/logs/6_gds.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/logs/6_gds.log; exit 1; }
+	mv $@.part $@
+
+# =============================================================================
 # Floorplan check
 # =============================================================================
 
@@ -134,6 +168,23 @@ CHECK_ODB ?= $(FLOW_OUT)/3_place.odb
 check-floorplan: $(CHECK_ODB)
 	@mkdir -p $(FLOW_OUT)/logs
 	FLOW_CHECK_ODB=$(CHECK_ODB) $(call RUN_OPENROAD,$(FLOW_OUT)/logs/check_floorplan.log) scripts/check_floorplan.tcl
+
+# =============================================================================
+# Scan and clock checks
+# =============================================================================
+
+SCAN_NETLIST ?= $(FLOW_OUT)/6_final.v
+CLOCK_ODB    ?= $(FLOW_OUT)/6_final.odb
+
+check-scan: $(SCAN_NETLIST) $(LIB_STAMP)
+	$(PINNED) tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(LIB_DIR) $(FLOW_OUT)/scan_shift
+
+check-clocks: $(CLOCK_ODB)
+	@mkdir -p $(FLOW_OUT)/logs
+	status=0; for corner in slow fast; do \
+	    FLOW_CHECK_ODB=$(CLOCK_ODB) FLOW_CHECK_CORNER=$$corner \
+	        $(call RUN_OPENROAD,$(FLOW_OUT)/logs/check_clocks_$$corner.log) scripts/clock_skew.tcl || status=1; \
+	done; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_OUT) $(SYNTH_DIR)

@@ -2,6 +2,79 @@
 # clock.tcl   gdeflate_frontend clock tree
 # -----------------------------------------------------------------------------
 
+proc port_net {name} {
+    return [[[ord::get_db_block] findBTerm $name] getNet]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# =============================================================================
+# Unit clock gates
+# =============================================================================
+
+# The unit gates are the clock_gate wrappers' cells on the clk_core port. They
+# move together to the centre of the domain's registers, so that each gated
+# tree starts at the trunk's end and the branches are alike in length.
+set unit_gates {}
+foreach iterm [[port_net clk_core] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_gate*.u_icg [$inst getName]]} {
+        lappend unit_gates $inst
+    }
+}
+
+set sum_x 0
+set sum_y 0
+set registers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match SDFH* [$master getName]] && ![$master isBlock]} continue
+    lassign [centre_of $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr registers
+}
+set gate_x [expr {$sum_x / $registers}]
+set gate_y [expr {$sum_y / $registers}]
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $unit_gates] {
+    set x [expr {$gate_x + round((($index % 4) - 1.5) * 2.0 * $dbu)}]
+    set y [expr {$gate_y + round((($index / 4) - 1.5) * 0.54 * $dbu)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr index
+}
+puts [format "clock: %d unit gates at (%.1f, %.1f) um" [llength $unit_gates] \
+    [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
+
+# A synthesized gate with many registers goes to their centre. The placer
+# leaves it by its enable logic, and a tree from there gave the stream input
+# registers leaves of 60 um.
+set wide_gate_sinks 64
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $unit_gates $inst] >= 0} continue
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend sinks [$iterm getInst] }
+    }
+    if {[llength $sinks] <= $wide_gate_sinks} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [centre_of $sink] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    puts [format "clock: %s with %d registers moved to their centre" [$inst getName] [llength $sinks]]
+}
+detailed_placement
+
 # =============================================================================
 # SRAM clock pins
 # =============================================================================
@@ -67,23 +140,206 @@ foreach inst [$block getInsts] {
     }
 }
 
-# An SRAM with no such leaf within leaf_reach goes back on its own net
-set leaf_reach [expr {40 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+# =============================================================================
+# Arrival helpers
+# =============================================================================
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc early_arrival {iterm} {
+    return [get_property [sta_pin $iterm] arrival_min_rise]
+}
+
+# The net up the branch above a buffer, through buffers only, from which the
+# buffer's registers (stage ps after its input) arrive by target
+proc earlier_feed {buffer stage target} {
+    set below [$buffer findITerm A]
+    set feed [$below getNet]
+    while {[early_arrival $below] + $stage > $target} {
+        set driver ""
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set below [$driver findITerm A]
+        set feed [$below getNet]
+    }
+    return $feed
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# =============================================================================
+# SRAM leaves
+# =============================================================================
+
+# Each SRAM gets a leaf buffer of its own beside its clock pin, like the
+# nearest leaf of its branch. Its inputs must hold for 50 ps at every corner
+# (55 with the derate), so it is clocked sram_lead ahead of that leaf's
+# registers at the fast corner: the buffer is fed from the first net up the
+# branch that is early enough. The inputs have hundreds of ps of setup to
+# spare, and the read paths gain the lead.
+set sram_lead 60
+set sram_leaves [dict create]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 dict for {name original} $sram_clocks {
     set inst [$block findInst $name]
-    set box [$inst getBBox]
-    set best [$block findNet $original]
-    set best_distance $leaf_reach
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
     foreach leaf $leaves {
         lassign $leaf buffer net root
         if {$root ne $original} continue
-        set buffer_box [$buffer getBBox]
-        set distance [expr {abs([$buffer_box xMin] - [$box xMin]) + abs([$buffer_box yMin] - ([$box yMin] + [$box yMax]) / 2)}]
-        if {$distance < $best_distance} {
-            set best $net
+        lassign [centre_of $buffer] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $buffer
             set best_distance $distance
         }
     }
-    [$inst findITerm clk] connect $best
-    puts "clock: $name on [$best getName]"
+    if {$best eq ""} {
+        $pin connect [$block findNet $original]
+        puts "clock: $name has no leaf and stays on $original"
+        continue
+    }
+
+    # Registers of the leaf, and the leaf's own stage
+    set arrivals {}
+    foreach iterm [[[$best findITerm Y] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend arrivals [early_arrival $iterm] }
+    }
+    set registers [mean_of $arrivals]
+    set stage [expr {$registers - [early_arrival [$best findITerm A]]}]
+
+    set feed [earlier_feed $best $stage [expr {$registers - $sram_lead}]]
+
+    # Just outside the halo, on the pin's side of the macro
+    set box [$inst getBBox]
+    set offset [expr {round(($macro_halo + 1.0) * $dbu)}]
+    set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $offset : [$box xMax] + $offset}]
+    set leaf_name "clock_leaf_[regsub -all {[^A-Za-z0-9]+} $name _]"
+    set leaf [odb::dbInst_create $block [$best getMaster] $leaf_name]
+    $leaf setLocation $x $pin_y
+    $leaf setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block "${leaf_name}_net"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $feed
+    [$leaf findITerm Y] connect $leaf_net
+    $pin connect $leaf_net
+    dict set sram_leaves $name [list $leaf $registers]
 }
+
+estimate_parasitics -placement
+dict for {name entry} $sram_leaves {
+    lassign $entry leaf registers
+    set arrival [early_arrival [[$block findInst $name] findITerm clk]]
+    puts [format "clock: %s clocked %.1f ps ahead of its registers at the fast corner" $name [expr {$registers - $arrival}]]
+}
+
+# =============================================================================
+# Registers far from their leaf
+# =============================================================================
+
+# The tree builder hangs a few scattered registers (most on the clk_core root
+# net) on leaves up to 120 um away, which clocked them up to 50 ps after the
+# mean, port registers among them. Each register farther than far_reach from
+# its leaf buffer gets a buffer of its own beside it, fed like the leaf.
+set far_reach [expr {40 * $dbu}]
+set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_[lindex $vt_flavours 0]]
+set far_count 0
+foreach leaf $leaves {
+    lassign $leaf buffer net root
+    lassign [centre_of $buffer] buffer_x buffer_y
+    set feed [[$buffer findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set register [$iterm getInst]
+        lassign [centre_of $register] x y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) <= $far_reach} continue
+        set name "clock_far_$far_count"
+        set own [odb::dbInst_create $block $far_master $name]
+        $own setLocation $x $y
+        $own setPlacementStatus PLACED
+        set own_net [odb::dbNet_create $block ${name}_net]
+        $own_net setSigType CLOCK
+        [$own findITerm A] connect $feed
+        [$own findITerm Y] connect $own_net
+        $iterm disconnect
+        $iterm connect $own_net
+        incr far_count
+    }
+}
+puts "clock: $far_count registers farther than [expr {$far_reach / $dbu}] um from their leaf given a buffer of their own"
+
+# =============================================================================
+# clk_cfg against clk_core
+# =============================================================================
+
+# clk_cfg reaches few registers, so its tree is far shorter than that of
+# clk_core. The clocks are synchronous and their crossings are timed, so a
+# chain of buffers at the clk_cfg root brings its mean arrival to that of
+# clk_core. Without it, every cfg-to-core path would need the difference in
+# hold buffers.
+proc arrival_gaps {} {
+    estimate_parasitics -placement
+    set gaps {}
+    foreach corner {slow fast} {
+        lappend gaps [expr {[mean_clock_arrival clk_core $corner] - [mean_clock_arrival clk_cfg $corner]}]
+    }
+    return $gaps
+}
+
+proc insert_delay {net master name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+}
+
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set cfg_net [port_net clk_cfg]
+set pin_box [[lindex [[lindex [$cfg_net getBTerms] 0] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set delay_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set delay_y [expr {[$core_box yMin] + round(1.0 * $dbu)}]
+
+# One buffer at a time, while the worse corner's gap shrinks
+set_propagated_clock [all_clocks]
+set before [arrival_gaps]
+set gaps $before
+set count 0
+while {$count < 64} {
+    set worst [expr {max(abs([lindex $gaps 0]), abs([lindex $gaps 1]))}]
+    if {$count > 0} {
+        set predicted 0
+        foreach gap $gaps step $steps {
+            set predicted [expr {max($predicted, abs($gap - $step))}]
+        }
+        if {$predicted >= $worst} break
+    }
+    insert_delay $cfg_net $delay_master clock_delay_cfg_$count \
+        [expr {$delay_x + round((($count % 8) - 4) * 1.0 * $dbu)}] [expr {$delay_y + ($count / 8) * round(0.54 * $dbu)}]
+    incr count
+    set next [arrival_gaps]
+    set steps [lmap old $gaps new $next {expr {$old - $new}}]
+    set gaps $next
+}
+puts [format "clock: %d buffers at the clk_cfg root; clk_core minus clk_cfg mean arrival %.1f ps slow, %.1f ps fast (was %.1f, %.1f)" \
+    $count {*}$gaps {*}$before]

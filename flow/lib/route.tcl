@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# route.tcl   global and detailed routing
+# route.tcl   global and detailed routing with repair
 # -----------------------------------------------------------------------------
 
 source flow/lib/open.tcl
@@ -9,19 +9,43 @@ open_stage 4_cts 1
 # Global routing
 # =============================================================================
 
+# Clock nets stay on M5 and above, where the tree's wire estimate was made
+set_routing_layers -signal [join $signal_layers -] -clock M5-[lindex $clock_layers end]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/reports/5_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_global
+write_db $out_dir/5_global.odb
 
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# =============================================================================
+# Repair against the routes
+# =============================================================================
+
+# VT swapping stops repair_timing with signal 11 (in setupMoveSequence) once
+# the database holds the delay cells of the hold repair, so it is left out
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -sequence unbuffer,sizeup,swap,buffer,clone,split
+
+# Delay cells and the scan margin as in the clock tree stage
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_[lindex $vt_flavours 0]]
+unset_dont_use $delay_cells
+set_opt_config -disable_buffer_pruning true
+set scan_hold_margin 5
+set scan_inputs [get_pins -hierarchical */SI]
+set_false_path -hold -to $scan_inputs
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent 5
+set_dont_use $delay_cells
 
 # Legalize the repairs and reroute only the nets that moved
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage 5_repaired
+write_db $out_dir/5_repaired.odb
 
 # =============================================================================
 # Detailed routing

@@ -124,7 +124,7 @@ proc driving_flop {net} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] || [string match DFF* $master]} { return $inst }
-        if {![regexp {^(BUF|INV)} $master]} { return "" }
+        if {![regexp {^(BUF|INV|HB)} $master]} { return "" }
         set net [[$inst findITerm A] getNet]
     }
     return ""
@@ -167,7 +167,7 @@ proc follow_synchronizers {members source} {
         set loads [[[$inst findITerm QN] getNet] getITerms]
         foreach load $loads {
             set next [$load getInst]
-            if {[[$load getMTerm] getName] eq "A" && [regexp {^(BUF|INV)} [[$next getMaster] getName]]} {
+            if {[[$load getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[$next getMaster] getName]]} {
                 lappend loads {*}[[[$next findITerm Y] getNet] getITerms]
             } elseif {[[$load getMTerm] getName] eq "D" && [lsearch -exact $members $next] >= 0} {
                 set follower $next
@@ -354,7 +354,7 @@ proc buffered_loads {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+            if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm Y] getNet]
             } else {
                 lappend found $iterm
@@ -385,7 +385,7 @@ proc chain_tail {last out_port} {
     foreach iterm [[[$last findITerm QN] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm Y] getNet]
         for {set depth 0} {$depth < 16} {incr depth} {
             foreach bterm [$net getBTerms] {
@@ -394,7 +394,7 @@ proc chain_tail {last out_port} {
             set follow ""
             foreach load [$net getITerms] {
                 set next [$load getInst]
-                if {![$load isOutputSignal] && [string match BUF* [[$next getMaster] getName]]} { set follow $next }
+                if {![$load isOutputSignal] && [regexp {^(BUF|HB)} [[$next getMaster] getName]]} { set follow $next }
             }
             if {$follow eq ""} break
             set net [[$follow findITerm Y] getNet]
@@ -414,6 +414,8 @@ proc early_clock_arrival {inst} {
 # at the fast corner beyond tolerance, and each leaf's flops by nearest
 # neighbour.
 proc reorder_scan_chains {in_bus out_bus weight tolerance report_file} {
+    set end_reach 40.0
+    set domain_means [dict create]
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set handle [open $report_file w]
@@ -447,7 +449,38 @@ proc reorder_scan_chains {in_bus out_bus weight tolerance report_file} {
             dict set centre $leaf [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
         }
 
-        # Leaves, starting next to the first flop of the placed order
+        # The end flops are port registers: each end takes the leaf nearest
+        # the domain's mean arrival among those within end_reach of its
+        # port's side of the chain
+        if {![dict exists $domain_means $source]} {
+            set times {}
+            foreach pin [all_registers -clock $source -edge_triggered -clock_pins] {
+                lappend times [get_property $pin arrival_min_rise]
+            }
+            dict set domain_means $source [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+        set mean [dict get $domain_means $source]
+        set ends {}
+        foreach anchor [list [lindex $members 0] [$tail getInst]] {
+            lassign [instance_centre $anchor] anchor_x anchor_y
+            set best ""
+            set best_key {}
+            foreach leaf [dict keys $leaves] {
+                if {$leaf in $ends} continue
+                lassign [dict get $centre $leaf] leaf_x leaf_y
+                set distance [expr {(abs($leaf_x - $anchor_x) + abs($leaf_y - $anchor_y)) / double($dbu)}]
+                set key [list [expr {$distance > $end_reach}] [expr {$distance > $end_reach ? $distance : abs([dict get $arrival $leaf] - $mean)}]]
+                if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+                    ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+                    set best $leaf
+                    set best_key $key
+                }
+            }
+            lappend ends $best
+        }
+        lassign $ends first_leaf last_leaf
+
+        # Leaves from the first one, the last one kept for the end
         lassign [instance_centre [lindex $members 0]] x y
         set current ""
         set remaining [dict keys $leaves]
@@ -458,6 +491,8 @@ proc reorder_scan_chains {in_bus out_bus weight tolerance report_file} {
             set best ""
             set best_cost 0
             foreach leaf $remaining {
+                if {$current eq "" && $leaf ne $first_leaf} continue
+                if {$leaf eq $last_leaf && [llength $remaining] > 1} continue
                 lassign [dict get $centre $leaf] leaf_x leaf_y
                 set cost [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
                 if {$current ne ""} {
@@ -518,7 +553,7 @@ proc reorder_scan_chains {in_bus out_bus weight tolerance report_file} {
     while {1} {
         set idle {}
         foreach inst [$block getInsts] {
-            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
             set output [[$inst findITerm Y] getNet]
             if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
                 lappend idle $inst

@@ -1,0 +1,257 @@
+# -----------------------------------------------------------------------------
+# clock_skew.tcl   clock arrival at port registers and SRAM clock pins
+# -----------------------------------------------------------------------------
+
+# Run in OpenROAD on a database with a built tree (FLOW_CHECK_ODB), at one
+# corner (FLOW_CHECK_CORNER, slow or fast) with that corner's Liberty alone.
+# A routed database is extracted, an unrouted one estimated from placement.
+# It exits with 1 and a FAIL line for each register or SRAM out of its window.
+
+set failures 0
+
+proc fail {message} {
+    global failures
+    incr failures
+    puts "FAIL  $message"
+}
+
+proc finish {} {
+    global failures
+    if {$failures} {
+        puts "clock skew check FAILED: $failures fault(s)"
+        exit 1
+    }
+    puts "clock skew check passed"
+    exit 0
+}
+
+foreach name {FLOW_CHECK_ODB FLOW_CHECK_CORNER FLOW_BLOCK_DIR} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "environment variable $name is not set"
+        finish
+    }
+}
+set odb_file $::env(FLOW_CHECK_ODB)
+set corner   $::env(FLOW_CHECK_CORNER)
+if {![file exists $odb_file]} {
+    fail "no database at $odb_file"
+    finish
+}
+
+source $::env(FLOW_BLOCK_DIR)/setup.tcl
+if {![dict exists $corners $corner]} {
+    fail "unknown corner '$corner', not one of [dict keys $corners]"
+    finish
+}
+
+# Windows in ps. A port register may sit this far from its clock's mean
+# arrival. An SRAM must not be clocked after the registers that feed it, and
+# may lead them by up to sram_lead_limit.
+set port_window     30.0
+set sram_lead_limit 150.0
+
+# =============================================================================
+# Design and parasitics
+# =============================================================================
+
+define_corners $corner
+foreach lib [corner_libs [dict get $corners $corner]] {
+    read_liberty $lib
+}
+read_db $odb_file
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+    extract_parasitics
+    set spef [file rootname $odb_file].$corner.clock_check.spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    set source "extracted"
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set source "estimated from placement"
+}
+puts "clock skew at $corner, parasitics $source"
+
+# Mean of the earliest and latest rising arrival at a clock pin
+proc arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} { return "" }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+
+# =============================================================================
+# Register means
+# =============================================================================
+
+set means [dict create]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set times {}
+    foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+        set time [arrival $pin]
+        if {$time ne ""} { lappend times $time }
+    }
+    if {![llength $times]} {
+        fail "$name reaches no register with a propagated arrival"
+        continue
+    }
+    dict set means $name [mean $times]
+    puts [format "%-9s %6d registers  mean %7.1f ps  from %7.1f to %7.1f" $name [llength $times] \
+        [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# =============================================================================
+# Port registers
+# =============================================================================
+
+# Registers that capture an input or launch an output, found through the
+# combinational cells between them. Clock ports, resets (whose first stage is
+# a synchronizer) and scan_en (held by case analysis) are left out.
+proc is_register {inst} {
+    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc stops_search {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [string match ICG* [$master getName]]}]
+}
+
+proc cone_registers {net forward} {
+    set found [dict create]
+    set seen [dict create]
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] == $forward} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+                dict set found $inst 1
+                continue
+            }
+            if {[stops_search $inst]} continue
+            foreach other [$inst getITerms] {
+                if {[$other getSigType] ne "SIGNAL" || [$other isOutputSignal] != $forward} continue
+                set next [$other getNet]
+                if {$next ne "NULL"} { lappend nets $next }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+proc port_group {name} {
+    foreach prefix {s_axis_ m_sym_ s_axil_ scan_} {
+        if {[string match $prefix* $name]} { return [string trimright $prefix _] }
+    }
+    return $name
+}
+
+proc clock_pin {inst} {
+    return [get_pins "[$inst getName]/CLK"]
+}
+
+set registers [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set name [$bterm getName]
+    if {[llength [get_clocks -quiet $name]] || [string match rst_* $name] || $name eq "scan_en"} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    foreach inst [cone_registers [$bterm getNet] $forward] {
+        dict set registers $inst [port_group $name]
+    }
+}
+
+set groups [dict create]
+dict for {inst group} $registers {
+    set pin [clock_pin $inst]
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} continue
+    set clock [get_name [lindex $clocks 0]]
+    if {![dict exists $means $clock]} continue
+    set time [arrival $pin]
+    if {$time eq ""} continue
+    set offset [expr {$time - [dict get $means $clock]}]
+    dict lappend groups "$group $clock" $offset
+    if {abs($offset) > $port_window} {
+        fail [format "%s register %s at %+.1f ps from the %s mean" $group [$inst getName] $offset $clock]
+    }
+}
+
+puts ""
+puts [format "%-14s %-9s %9s %11s %11s" ports clock registers "min ps" "max ps"]
+dict for {key offsets} $groups {
+    lassign $key group clock
+    puts [format "%-14s %-9s %9d %+11.1f %+11.1f" $group $clock [llength $offsets] \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+# =============================================================================
+# SRAM clock pins
+# =============================================================================
+
+# Lead of each SRAM over the mean of the registers that drive its inputs
+puts ""
+puts [format "%-40s %9s %11s %9s" SRAM "clock ps" "feeders ps" "lead ps"]
+set srams 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr srams
+    set name [$inst getName]
+    set clock_pin [get_pins "$name/clk"]
+    set time [arrival $clock_pin]
+    if {$time eq ""} {
+        fail "SRAM $name has no clock arrival"
+        continue
+    }
+    set feeders [dict create]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach feeder [cone_registers $net 0] {
+            if {![dict exists $feeders $feeder]} {
+                set feeder_time [arrival [clock_pin $feeder]]
+                if {$feeder_time ne ""} { dict set feeders $feeder $feeder_time }
+            }
+        }
+    }
+    if {![dict size $feeders]} {
+        fail "SRAM $name has no register feeding its inputs"
+        continue
+    }
+    set reference [mean [dict values $feeders]]
+    set lead [expr {$reference - $time}]
+    puts [format "%-40s %9.1f %11.1f %+9.1f" $name $time $reference $lead]
+    if {$lead < 0} {
+        fail [format "SRAM %s is clocked %.1f ps after the registers that feed it" $name [expr {-$lead}]]
+    } elseif {$lead > $sram_lead_limit} {
+        fail [format "SRAM %s leads the registers that feed it by %.1f ps, over %.1f" $name $lead $sram_lead_limit]
+    }
+}
+if {!$srams} { fail "the database holds no SRAM" }
+
+finish
