@@ -24,7 +24,7 @@ under the run's number.
    01   fd7ad6a      base     3_place   -166.7     -1,128.6  -14.0     .      .         Area 11,132.8; input to counter path
    02   working      short    3_place   +77.1      0         -14.2     .      .         Area 11,128.4; code-length macro faced west
    03   726c287      base     3_place   +86.7      0         -13.4     .      .         Area 11,185.3; RTL paths shortened
-   04   726c287      base     3_place   +86.7      0         -13.4     .      .         Area 11,185.3; 42.0% in 260.28 x 130.14
-   04   726c287      short    3_place   +63.8      0         -13.5     .      .         Area 11,206.6; 46.2% in 260.28 x 120.96
+   04   62bc1a2      base     3_place   +86.7      0         -13.7     .      .         Area 11,185.3; 42.0% in 260.28 x 130.14
+   04   62bc1a2      short    3_place   +63.6      0         -13.5     .      .         Area 11,206.6; 46.2% in 260.28 x 120.96
    05   fd7ad6a      base     4_cts     -186.5     -1,441.1  +5.0      .      .         Trial tree on run 01; 345 ps of skew
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================
