@@ -108,6 +108,7 @@ set place_density      0.65
 set place_padding      1
 set setup_margin       0
 set hold_margin        15
+set scan_hold_margin   5
 
 set signal_layers      {M2 M7}
 set clock_layers       {M4 M7}

@@ -28,6 +28,9 @@ detailed_placement
 
 source $::env(FLOW_BLOCK_DIR)/clock.tcl
 reorder_scan_chains scan_in scan_out 10.0 5.0 $out_dir/reports/4_scan_chains.rpt
+
+# The reordered chains have new nets, scan_in to a far first flop among them
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
 # =============================================================================
@@ -48,28 +51,12 @@ write_db $out_dir/4_tree.odb
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# Hold is repaired with the kit's delay cells, which dont_use bars with the
-# other fractional drives and buffer pruning drops. The input ports need 50
-# to 70 ps each at the fast corner (the budget's 0 ps, the clock derate on
-# both the reference pin and the register, and no common-path credit), which
-# took 3,500 BUFx2 at the crowded west edge and failed legalization
-# (DPL-0036); one HB4xp67 an endpoint does it.
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_[lindex $vt_flavours 0]]
-unset_dont_use $delay_cells
-set_opt_config -disable_buffer_pruning true
-
-# After the reorder a scan link mostly joins two flops of one clock leaf. Such
-# a link has 10 ps or more of hold slack at the fast corner by itself, and its
-# estimate is as good as the leaf's, so scan inputs are repaired to
-# scan_hold_margin. The full margin put a buffer on most of the 15,000 links
-# and failed legalization (DPL-0036). Every other path gets hold_margin.
-set scan_hold_margin 5
-set scan_inputs [get_pins -hierarchical */SI]
-set_false_path -hold -to $scan_inputs
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-unset_path_exceptions -hold -to $scan_inputs
-repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent 10
-set_dont_use $delay_cells
+# The input ports need 50 to 70 ps of hold each at the fast corner (the
+# budget's 0 ps, the clock derate on both the reference pin and the register,
+# and no common-path credit). With BUFx2 that took 3,500 buffers at the
+# crowded west edge and failed legalization (DPL-0036); one HB4xp67 an
+# endpoint does it.
+repair_hold 10
 
 detailed_placement
 check_placement -verbose

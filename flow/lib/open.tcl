@@ -56,6 +56,26 @@ proc open_stage {name {tree_built 0}} {
     set_dont_use $dont_use
 }
 
+# Hold is repaired with the kit's delay cells, which dont_use bars with the
+# other fractional drives and buffer pruning drops. After the chain reorder a
+# scan link mostly joins two flops of one clock leaf and has 10 ps or more of
+# hold slack at the fast corner, so scan inputs are repaired to
+# scan_hold_margin once every other path has hold_margin. The full margin put
+# a buffer on most of the 15,000 links and failed legalization (DPL-0036).
+proc repair_hold {buffer_percent} {
+    global vt_flavours hold_margin scan_hold_margin
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_[lindex $vt_flavours 0]]
+    unset_dont_use $delay_cells
+    set_opt_config -disable_buffer_pruning true
+
+    set scan_inputs [get_pins -hierarchical */SI]
+    set_false_path -hold -to $scan_inputs
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+    unset_path_exceptions -hold -to $scan_inputs
+    repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent $buffer_percent
+    set_dont_use $delay_cells
+}
+
 # Buffers that repair adds come without supply connections
 proc save_stage {name} {
     global out_dir

@@ -22,22 +22,15 @@ write_db $out_dir/5_global.odb
 # Repair against the routes
 # =============================================================================
 
-# VT swapping stops repair_timing with signal 11 (in setupMoveSequence) once
-# the database holds the delay cells of the hold repair, so it is left out
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-    -sequence unbuffer,sizeup,swap,buffer,clone,split
+repair_design -slew_margin 10 -cap_margin 10
 
-# Delay cells and the scan margin as in the clock tree stage
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_[lindex $vt_flavours 0]]
-unset_dont_use $delay_cells
-set_opt_config -disable_buffer_pruning true
-set scan_hold_margin 5
-set scan_inputs [get_pins -hierarchical */SI]
-set_false_path -hold -to $scan_inputs
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-unset_path_exceptions -hold -to $scan_inputs
-repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent 5
-set_dont_use $delay_cells
+# VT swapping stops repair_timing with signal 11 (in setupMoveSequence, and in
+# the last-gasp pass) once the database holds the delay cells of the hold
+# repair, so it is left out everywhere
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -sequence unbuffer,sizeup,swap,buffer,clone,split -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp
+
+repair_hold 5
 
 # Legalize the repairs and reroute only the nets that moved
 global_route -start_incremental
