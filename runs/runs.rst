@@ -27,4 +27,7 @@ under the run's number.
    04   62bc1a2      base     3_place   +86.7      0         -13.7     .      .         Area 11,185.3; 42.0% in 260.28 x 130.14
    04   62bc1a2      short    3_place   +63.6      0         -13.5     .      .         Area 11,206.6; 46.2% in 260.28 x 120.96
    05   fd7ad6a      base     4_cts     -186.5     -1,441.1  +5.0      .      .         Trial tree on run 01; 345 ps of skew
+   06   ddba629      base     3_global  .          .         .         .      .         CI failed: cells in macro keep-outs
+   06   62bc1a2      base     3_global  .          .         .         .      .         CI passed, 19 min 20 s
+   07   ddba629      base     1_synth   .          .         .         .      .         Full sign-off: function checks pass
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

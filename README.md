@@ -22,22 +22,24 @@ Every figure names the run and the commit that produced it.
 |---|---|---|
 | 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +86.7 ps, TNS 0 (hold -13.7 ps before the tree, fast corner) | run 04, `62bc1a2` |
 | The same in the short outline | +63.6 ps, TNS 0 | run 04, `62bc1a2` |
-| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, which includes header, build and copy time) | bench workload run, `726c287` |
-| About 50,000 placed cells (an estimate), at most 100,000 | 69,734 placed, 4,766 of them taps; 72,785 synthesized at `SLOTS = 8`, 52,051 at `SLOTS = 4` | runs 03 and 04, `726c287` |
-| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | run 04 |
-| Utilization 43% at RTL freeze, 2:1 outline | 42.0% placed in 260.28 x 130.14 um; the outline follows the synthesized area until RTL freeze | run 04 |
-| Short outline: 7% of the height off the north edge | 260.28 x 120.96 um, 46.2% placed | run 04 |
-| Coverage at least 90% of lines and branches | 99.6% of lines, 99.6% of branches | `signoff --only coverage`, `726c287` |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 in control logic | full `signoff run`, `ddba629` |
-| SLVT share at most 32% | 3.3% placed | run 04 |
-| Early sign-off (constraints, exceptions, taps) | passes (lock, placement, exceptions, constrained, sdc) | CI run on `ddba629` |
-| Gate-level runs of every bench run | pass on the synthesized netlist from three random starts and all ones; the routed netlist is not made yet | full `signoff run`, `ddba629` |
+| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, which includes header, build and copy time) | run 07 (full `signoff run`), `ddba629` |
+| About 50,000 placed cells (an estimate), at most 100,000 | 69,734 placed, 4,766 of them taps; 72,785 synthesized at `SLOTS = 8`, 52,051 at `SLOTS = 4` | runs 03 and 04, `62bc1a2` |
+| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | run 04, `62bc1a2` |
+| Utilization 43% at RTL freeze, 2:1 outline | 42.0% placed in 260.28 x 130.14 um; the outline follows the synthesized area until RTL freeze | run 04, `62bc1a2` |
+| Short outline: 7% of the height off the north edge | 260.28 x 120.96 um, 46.2% placed | run 04, `62bc1a2` |
+| Coverage at least 90% of lines and branches | 99.6% of lines, 99.6% of branches | run 07 (full `signoff run`), `ddba629` |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 in control logic | run 07 (full `signoff run`), `ddba629` |
+| SLVT share at most 32% | 3.3% placed | run 04, `62bc1a2` |
+| Early sign-off (constraints, exceptions, taps) | passes (lock, placement, exceptions, constrained, sdc) | run 06 (CI), `62bc1a2` and `71d20c9` |
+| Gate-level runs of every bench run | pass on the synthesized netlist from three random starts and all ones; the routed netlist is not made yet | run 07 (full `signoff run`), `ddba629` |
 | Setup and hold after the tree and routing, IR drop, DRC, LVS, power, idle power at most 15% | not measured yet | |
 
 ## Status
 
 The figures above come from the RTL of commit `726c287`, the flow of `62bc1a2`
-and the runs recorded in `runs/`.
+and the runs recorded in `runs/`. Later commits add the clock tree, routing and
+finishing stages, which have not run to completion, and change nothing that
+runs up to placement.
 The design is **not signed off**: `signoff run` has not given `SIGNOFF PASS`, and
 the open items are listed in `signoff/pending`.
 
@@ -51,8 +53,9 @@ Closed:
   reported as missed and the design keeps its function.
 - The bench (ten runs, about 2 s of simulation together), coverage, the
   four-state reset check (`make xcheck`) and mutant testing in CI. `.ci/run`
-  passed from a clean clone of `62bc1a2` with an empty home folder in 19 min
-  20 s on eight cores.
+  passed from a clean clone with an empty home folder in 19 min 20 s on eight
+  cores (`62bc1a2`) and in 22 min 9 s with another run on the machine
+  (`71d20c9`), so it is at about the 20 minutes aimed at (run 06).
 - Constraints for modes `func` and `shift`, which pass the early sign-off.
 - Placement in both outlines at 1.25 ns with stitched scan chains, held to the
   floorplan and scan targets by `scripts/check_floorplan.tcl`.
