@@ -25,6 +25,7 @@ is N/A in a clone outside the project folder.
    ddba629   failed        20 min 53 s   Floorplan check on the global placement; 4 cores
    62bc1a2   passed        19 min 20 s
    71d20c9   passed        22 min 9 s    Another placement run shared the machine
+   fe3b251   passed        22 min 4 s
    ========  ============  ============  ==================================================
 
 2. Failure and fix

@@ -29,5 +29,6 @@ under the run's number.
    05   fd7ad6a      base     4_cts     -186.5     -1,441.1  +5.0      .      .         Trial tree on run 01; 345 ps of skew
    06   ddba629      base     3_global  .          .         .         .      .         CI failed: cells in macro keep-outs
    06   62bc1a2      base     3_global  .          .         .         .      .         CI passed, 19 min 20 s
+   06   fe3b251      base     3_global  .          .         .         .      .         CI passed, 22 min 4 s
    07   ddba629      base     1_synth   .          .         .         .      .         Full sign-off: function checks pass
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

@@ -53,9 +53,8 @@ Closed:
   reported as missed and the design keeps its function.
 - The bench (ten runs, about 2 s of simulation together), coverage, the
   four-state reset check (`make xcheck`) and mutant testing in CI. `.ci/run`
-  passed from a clean clone with an empty home folder in 19 min 20 s on eight
-  cores (`62bc1a2`) and in 22 min 9 s with another run on the machine
-  (`71d20c9`), so it is at about the 20 minutes aimed at (run 06).
+  passed from a clean clone with an empty home folder in 19 to 22 minutes on
+  eight cores (run 06; 22 min 4 s at `fe3b251`).
 - Constraints for modes `func` and `shift`, which pass the early sign-off.
 - Placement in both outlines at 1.25 ns with stitched scan chains, held to the
   floorplan and scan targets by `scripts/check_floorplan.tcl`.
@@ -69,6 +68,8 @@ Open:
 - The scan shift simulation and the clock insertion and skew report, which need
   the routed netlist.
 - RTL freeze, and with it the fixed outline.
+- CI takes up to 22 minutes, over the 20 aimed at; most of it is synthesis,
+  global placement and the early sign-off.
 
 ## Documents
 
