@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/gdeflate_frontend.toml
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: all test ci lint cases cases-check bench early xcheck model-check
+.PHONY: all test ci lint cases cases-check bench early xcheck model-check signoff power-sources power-sources-check
 
 all: test
 
@@ -59,11 +59,44 @@ early: $(EARLY_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_ODB) --out build/signoff/early
 
 # =============================================================================
+# Full sign-off
+# =============================================================================
+
+SIGNOFF_OUT ?= build/signoff
+POWER_TOML  := signoff/$(DESIGN).power.toml
+
+# IR sources at the crossings of the grid's M7 straps with the top's M8 straps.
+# The file is generated from the floorplan and committed; power-sources-check
+# fails when it is stale.
+power-sources: $(FLOW_OUT)/2_floorplan.odb
+	FLOW_CHECK_ODB=$< FLOW_POWER_TOML=$(POWER_TOML) \
+	    $(call RUN_OPENROAD,$(FLOW_OUT)/logs/power_sources.log) scripts/ir_sources.tcl
+
+power-sources-check: $(FLOW_OUT)/2_floorplan.odb
+	FLOW_CHECK_ODB=$< FLOW_POWER_TOML=$(FLOW_OUT)/power.toml \
+	    $(call RUN_OPENROAD,$(FLOW_OUT)/logs/power_sources.log) scripts/ir_sources.tcl
+	@cmp -s $(FLOW_OUT)/power.toml $(POWER_TOML) || \
+	    { echo "power-sources-check: $(POWER_TOML) differs from the grid; run make power-sources"; exit 1; }
+
+# Every check of the sign-off command, then the idle window's power and the
+# project's own checks on the routed design. Each step runs whatever an
+# earlier one gave; the target fails if any did.
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only power -D window=idle --out $(SIGNOFF_OUT)/idle || status=1; \
+	python3 scripts/idle_power.py $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json || status=1; \
+	for check in check-scan check-clocks check-cells check-bad-inputs; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a step failed, see above"; fi; exit $$status
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 
-test: lint cases-check xcheck bench
+test: lint cases-check xcheck bench check-idle-bad
 
 # The flow runs through global placement, where the chains are stitched
-ci: test global early
+ci: test global early power-sources-check
 	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_OUT)/3_global.odb

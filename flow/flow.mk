@@ -34,7 +34,8 @@ export FLOW_SYNTH_DIR := $(SYNTH_DIR)
 export FLOW_RTL_FILES := $(RTL_FILES)
 export FLOW_LIB_DIR   := $(abspath $(LIB_DIR))
 
-.PHONY: synth floorplan global place cts route check-floorplan picture clean-flow FORCE
+.PHONY: synth floorplan global place cts route finish gds check-floorplan check-scan check-clocks check-cells \
+        check-scan-bad check-clocks-bad check-cells-bad check-idle-bad check-bad-inputs picture clean-flow FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -185,6 +186,53 @@ check-clocks: $(CLOCK_ODB)
 	    FLOW_CHECK_ODB=$(CLOCK_ODB) FLOW_CHECK_CORNER=$$corner \
 	        $(call RUN_OPENROAD,$(FLOW_OUT)/logs/check_clocks_$$corner.log) scripts/clock_skew.tcl || status=1; \
 	done; exit $$status
+
+# SLVT share, utilization and the frozen outline
+CELLS_ODB ?= $(FLOW_OUT)/6_final.odb
+
+check-cells: $(CELLS_ODB)
+	@mkdir -p $(FLOW_OUT)/logs
+	FLOW_CHECK_ODB=$(CELLS_ODB) $(call RUN_OPENROAD,$(FLOW_OUT)/logs/check_cells.log) scripts/cell_mix.tcl
+
+# =============================================================================
+# The own checks on bad inputs
+# =============================================================================
+
+# Each check must fail on its bad input: a chain cut at one flop, a port
+# register clocked through eight more buffers, the base database judged as the
+# short outline, and idle power of 17% in hand-written reports
+BAD_DIR := $(FLOW_OUT)/bad_inputs
+
+check-scan-bad: $(SCAN_NETLIST) $(LIB_STAMP)
+	@mkdir -p $(BAD_DIR)
+	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(SCAN_NETLIST) > $(BAD_DIR)/cut_chain.v
+	@if $(PINNED) tclsh scripts/scan_shift.tcl $(BAD_DIR)/cut_chain.v $(LIB_DIR) $(BAD_DIR)/scan_shift; \
+	then echo "check-scan-bad: the scan shift check passed a cut chain"; exit 1; \
+	else echo "check-scan-bad: the scan shift check failed on a cut chain, as it must"; fi
+
+check-clocks-bad: $(CLOCK_ODB)
+	@mkdir -p $(BAD_DIR) $(FLOW_OUT)/logs
+	FLOW_CHECK_ODB=$(CLOCK_ODB) FLOW_BAD_ODB=$(BAD_DIR)/late_port_register.odb \
+	    $(call RUN_OPENROAD,$(FLOW_OUT)/logs/bad_clock_input.log) tests/cases/checks/late_port_register.tcl
+	@if FLOW_CHECK_ODB=$(BAD_DIR)/late_port_register.odb FLOW_CHECK_CORNER=slow \
+	    $(call RUN_OPENROAD,$(FLOW_OUT)/logs/check_clocks_bad.log) scripts/clock_skew.tcl; \
+	then echo "check-clocks-bad: the clock skew check passed a late port register"; exit 1; \
+	else echo "check-clocks-bad: the clock skew check failed on a late port register, as it must"; fi
+
+check-cells-bad: $(CELLS_ODB)
+	@mkdir -p $(FLOW_OUT)/logs
+	@if FLOW_CHECK_ODB=$(CELLS_ODB) FLOW_OUTLINE=$(if $(filter short,$(OUTLINE)),base,short) \
+	    $(call RUN_OPENROAD,$(FLOW_OUT)/logs/check_cells_bad.log) scripts/cell_mix.tcl; \
+	then echo "check-cells-bad: the cell mix check passed the wrong outline"; exit 1; \
+	else echo "check-cells-bad: the cell mix check failed on the wrong outline, as it must"; fi
+
+check-idle-bad:
+	python3 scripts/idle_power.py tests/cases/checks/power_full.json tests/cases/checks/power_idle_under.json
+	@if python3 scripts/idle_power.py tests/cases/checks/power_full.json tests/cases/checks/power_idle_over.json; \
+	then echo "check-idle-bad: the idle power check passed 17%"; exit 1; \
+	else echo "check-idle-bad: the idle power check failed on 17%, as it must"; fi
+
+check-bad-inputs: check-scan-bad check-clocks-bad check-cells-bad check-idle-bad
 
 clean-flow:
 	rm -rf $(FLOW_OUT) $(SYNTH_DIR)

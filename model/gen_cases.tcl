@@ -876,8 +876,10 @@ close $file
 
 if {$check} {
     set differ {}
-    set names [lsort [glob -nocomplain -tails -directory $folder *]]
-    set committed [lsort [glob -nocomplain -tails -directory $cases_dir *]]
+    # Only the generated cases: tests/cases/checks holds the bad inputs of the
+    # project's own layout checks, which this generator does not write
+    set names [lsort [glob -nocomplain -tails -directory $folder *.hex]]
+    set committed [lsort [glob -nocomplain -tails -directory $cases_dir *.hex]]
     if {$names ne $committed} {
         lappend differ "file list: {$committed} against {$names}"
     }

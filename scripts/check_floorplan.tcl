@@ -5,43 +5,13 @@
 # Run by 'make check-floorplan' in OpenROAD on a placed database (FLOW_CHECK_ODB)
 # of one outline (FLOW_OUTLINE). It exits with 1 and a line for each fault.
 
-set failures {}
-set notes {}
+set check_name "floorplan check"
+source scripts/check_lib.tcl
 
-proc fail {message} {
-    global failures
-    lappend failures $message
-    puts "FAIL  $message"
-}
-
-proc note {message} {
-    global notes
-    lappend notes $message
-    puts "note  $message"
-}
-
-proc finish {} {
-    global failures
-    if {[llength $failures]} {
-        puts "floorplan check FAILED: [llength $failures] fault(s)"
-        exit 1
-    }
-    puts "floorplan check passed"
-    exit 0
-}
-
-foreach name {FLOW_CHECK_ODB FLOW_OUTLINE FLOW_BLOCK_DIR} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        fail "environment variable $name is not set"
-        finish
-    }
-}
+require_env {FLOW_CHECK_ODB FLOW_OUTLINE FLOW_BLOCK_DIR}
 set odb_file $::env(FLOW_CHECK_ODB)
 set outline  $::env(FLOW_OUTLINE)
-if {![file exists $odb_file]} {
-    fail "no database at $odb_file"
-    finish
-}
+require_file $odb_file database
 if {$outline ni {base short}} {
     fail "unknown outline '$outline'"
     finish

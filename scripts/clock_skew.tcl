@@ -7,36 +7,13 @@
 # A routed database is extracted, an unrouted one estimated from placement.
 # It exits with 1 and a FAIL line for each register or SRAM out of its window.
 
-set failures 0
+set check_name "clock skew check"
+source scripts/check_lib.tcl
 
-proc fail {message} {
-    global failures
-    incr failures
-    puts "FAIL  $message"
-}
-
-proc finish {} {
-    global failures
-    if {$failures} {
-        puts "clock skew check FAILED: $failures fault(s)"
-        exit 1
-    }
-    puts "clock skew check passed"
-    exit 0
-}
-
-foreach name {FLOW_CHECK_ODB FLOW_CHECK_CORNER FLOW_BLOCK_DIR} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        fail "environment variable $name is not set"
-        finish
-    }
-}
+require_env {FLOW_CHECK_ODB FLOW_CHECK_CORNER FLOW_BLOCK_DIR}
 set odb_file $::env(FLOW_CHECK_ODB)
 set corner   $::env(FLOW_CHECK_CORNER)
-if {![file exists $odb_file]} {
-    fail "no database at $odb_file"
-    finish
-}
+require_file $odb_file database
 
 source $::env(FLOW_BLOCK_DIR)/setup.tcl
 if {![dict exists $corners $corner]} {
@@ -98,6 +75,26 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+
+# =============================================================================
+# Built tree
+# =============================================================================
+
+# Without a tree every arrival is the port's, and the windows below would hold
+# trivially: a clock port must drive buffers or gates, never a register
+foreach clock [all_clocks] {
+    set port [$block findBTerm [get_name $clock]]
+    if {$port eq "NULL"} continue
+    set direct 0
+    foreach iterm [[$port getNet] getITerms] {
+        if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] isBlock]} {
+            incr direct
+        }
+    }
+    if {$direct} {
+        fail "[get_name $clock] port drives $direct register or SRAM clock pins directly: no tree is built"
+    }
+}
 
 # =============================================================================
 # Register means

@@ -10,23 +10,8 @@
 # with both clocks running and once with each clock alone. Exits with 1 and a
 # FAIL line for each fault.
 
-set failures 0
-
-proc fail {message} {
-    global failures
-    incr failures
-    puts "FAIL  $message"
-}
-
-proc finish {} {
-    global failures
-    if {$failures} {
-        puts "scan shift FAILED: $failures fault(s)"
-        exit 1
-    }
-    puts "scan shift passed"
-    exit 0
-}
+set check_name "scan shift"
+source scripts/check_lib.tcl
 
 if {[llength $argv] != 3} {
     puts "usage: tclsh scripts/scan_shift.tcl NETLIST LIB_DIR WORK_DIR"
@@ -46,10 +31,7 @@ foreach tool {yosys iverilog vvp} {
         finish
     }
 }
-if {![file readable $netlist_file]} {
-    fail "no netlist at $netlist_file"
-    finish
-}
+require_file $netlist_file netlist
 file mkdir $work_dir
 
 # =============================================================================
@@ -302,7 +284,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "scan flops [llength $scan_flops], on chains [dict size $on_chain]"
 
-if {$failures} finish
+if {[llength $failures]} finish
 
 # =============================================================================
 # Cell models

@@ -2,11 +2,16 @@
 # gdeflate_frontend.toml : sign-off configuration of the base outline
 # ============================================================================
 
-include = "signoff/gdeflate_frontend.limits.toml"
+include = ["signoff/gdeflate_frontend.limits.toml", "signoff/gdeflate_frontend.power.toml"]
 design  = "design.json"
 
 # clk_cfg is clk_core divided by two at the source, with aligned rising edges
 related_clocks = [["clk_core", "clk_cfg"]]
+
+# The workload window that power is judged over: load (full load, the
+# default) or idle (clocks running, no tile), for scripts/idle_power.py
+[vars]
+window = "load"
 
 [files]
 synth = "build/flow/base/1_synth.v"

@@ -90,8 +90,11 @@ set clock_gate_cell    ICGx1_ASAP7_75t_L
 set core_utilization   0.43
 set outline_aspect     2.0
 
-# Width and height in um, fixed at RTL freeze; empty derives them from the measured area
-set outline_size       {}
+# Fixed at RTL freeze (commit 726c287): the die in um and the standard-cell
+# area after scan insertion that gave it at the floorplan. Empty outline_size
+# derives the die from the measured area.
+set outline_size       {260.28 130.14}
+set frozen_cell_area   11350.4
 
 # The short outline loses this fraction of the height at the north edge
 set strip_fraction     0.07

@@ -29,7 +29,10 @@ detailed_placement
 source $::env(FLOW_BLOCK_DIR)/clock.tcl
 reorder_scan_chains scan_in scan_out 10.0 5.0 $out_dir/reports/4_scan_chains.rpt
 
-# The reordered chains have new nets, scan_in to a far first flop among them
+# The reordered chains have new nets, scan_in to a far first flop among them.
+# They were made in the database behind the estimator, which stops repair
+# (EST-0104) until every net is estimated again.
+estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
