@@ -34,13 +34,14 @@ export FLOW_SYNTH_DIR := $(SYNTH_DIR)
 export FLOW_RTL_FILES := $(RTL_FILES)
 export FLOW_LIB_DIR   := $(abspath $(LIB_DIR))
 
-.PHONY: synth floorplan global place cts route finish gds check-floorplan check-scan check-clocks check-cells \
+.PHONY: synth floorplan global place tree cts route finish gds views check-floorplan check-scan check-clocks check-cells \
         check-scan-bad check-clocks-bad check-cells-bad check-idle-bad check-bad-inputs picture clean-flow FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 global:    $(FLOW_OUT)/3_global.odb
 place:     $(FLOW_OUT)/3_place.odb
+tree:      $(FLOW_OUT)/4_tree.odb
 cts:       $(FLOW_OUT)/4_cts.odb
 route:     $(FLOW_OUT)/5_route.odb
 finish:    $(FLOW_OUT)/6_final.odb
@@ -116,8 +117,14 @@ $(FLOW_OUT)/3_place.stamp: $(FLOW_OUT)/3_global.odb FORCE
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_place.stamp
 	$(call RUN_OPENROAD,$(FLOW_OUT)/logs/3_place.log) flow/lib/place.tcl
 
-$(FLOW_OUT)/4_cts.stamp: $(FLOW_OUT)/3_place.odb FORCE
-	$(call stamp,$@,$(FLOW_OUT)/3_place.odb $(OPEN_SCRIPTS) flow/lib/cts.tcl flow/lib/scan.tcl $(BLOCK_DIR)/clock.tcl)
+$(FLOW_OUT)/4_tree.stamp: $(FLOW_OUT)/3_place.odb FORCE
+	$(call stamp,$@,$(FLOW_OUT)/3_place.odb $(OPEN_SCRIPTS) flow/lib/tree.tcl flow/lib/scan.tcl $(BLOCK_DIR)/clock.tcl)
+
+$(FLOW_OUT)/4_tree.odb: $(FLOW_OUT)/4_tree.stamp
+	$(call RUN_OPENROAD,$(FLOW_OUT)/logs/4_tree.log) flow/lib/tree.tcl
+
+$(FLOW_OUT)/4_cts.stamp: $(FLOW_OUT)/4_tree.odb FORCE
+	$(call stamp,$@,$(FLOW_OUT)/4_tree.odb $(OPEN_SCRIPTS) flow/lib/cts.tcl)
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/4_cts.stamp
 	$(call RUN_OPENROAD,$(FLOW_OUT)/logs/4_cts.log) flow/lib/cts.tcl
@@ -159,6 +166,18 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/klayout.lyt
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/logs/6_gds.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/logs/6_gds.log; exit 1; }
 	mv $@.part $@
+
+# Hand-off views: the abstract LEF and a Liberty timing model for each corner,
+# each corner in a session of its own
+VIEW_CORNERS := slow fast
+
+$(FLOW_OUT)/views/$(DESIGN).lef: $(FLOW_OUT)/6_final.odb flow/lib/views.tcl
+	@mkdir -p $(FLOW_OUT)/views
+	for corner in $(VIEW_CORNERS); do \
+	    FLOW_VIEW_CORNER=$$corner $(call RUN_OPENROAD,$(FLOW_OUT)/logs/6_views_$$corner.log) flow/lib/views.tcl || exit 1; \
+	done
+
+views: $(FLOW_OUT)/views/$(DESIGN).lef
 
 # =============================================================================
 # Floorplan check

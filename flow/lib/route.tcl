@@ -40,6 +40,16 @@ estimate_parasitics -global_routing
 report_stage 5_repaired
 write_db $out_dir/5_repaired.odb
 
+# Detailed routing takes most of the run: it starts only with slow-corner
+# setup WNS at or above the specification's 5% of the period (global routing
+# has already stopped on any overflow)
+set route_start_slack [expr {-0.05 * $clock_period_ps}]
+set wns [corner_slack slow max]
+if {$wns < $route_start_slack} {
+    puts "route: slow setup WNS $wns ps is below $route_start_slack ps; detailed routing not started"
+    exit 1
+}
+
 # =============================================================================
 # Detailed routing
 # =============================================================================
