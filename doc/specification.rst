@@ -575,6 +575,14 @@ Placed timing must reach a worst slack of -62 ps (5% of the period) before
 routing. Placement is closed with a margin of about 20 ps, for the clock tree's
 skew and the routed parasitics.
 
-Every SRAM clock pin hangs on the register tree, so the SRAMs see about the same
-insertion delay as their flops. Hold is repaired at the fast corner with a
-margin of 15 ps.
+Every SRAM clock pin hangs on the register tree, on a leaf buffer of its own
+fed from the branch of its nearest register leaf. The SRAM inputs must hold for
+50 ps, so the leaf is fed about 60 ps up the branch: the SRAM is clocked 0 to
+150 ps ahead of the registers that feed it, and the read paths gain that lead.
+Hold is repaired at the fast corner with a margin of 15 ps, and the scan links
+with 5 ps.
+
+The unit clock gates stand together at the centre of the registers, so that
+each gated tree starts where the root tree ends. Registers on port paths are
+clocked within 30 ps of their clock's mean arrival, which
+``scripts/clock_skew.tcl`` checks at the slow and fast corners.
