@@ -93,3 +93,16 @@ reason = "scan flops are swapped in and chains stitched by the flow after placem
 module = "table_builder"
 text   = ["default: begin"]
 reason = "state is only ever assigned the seven named codes 0 to 6, so the default arm runs only from a power-up value before the first reset"
+
+# ----------------------------------------------------------------------------
+# Faults for the project's own checks
+# ----------------------------------------------------------------------------
+
+# The idle power check must fail on idle standard-cell power of 17% of full
+# load (hand-written reports; the layout checks' bad inputs are run by
+# make check-bad-inputs, since they need the routed build)
+[[fault]]
+name    = "idle_power_over"
+build   = "cp tests/cases/checks/power_idle_over.json tests/cases/checks/power_idle_under.json"
+command = "python3 scripts/idle_power.py tests/cases/checks/power_full.json tests/cases/checks/power_idle_under.json"
+says    = "over 15%"
