@@ -11,10 +11,14 @@ set block [ord::get_db_block]
 # =============================================================================
 
 # Fillers only: their metal is the rails, which the routes already respect.
-# Decap cells placed after routing can break spacing to the wires.
+# Decap cells placed after routing can break spacing to the wires. Each
+# threshold flavour has its own implant, so a gap takes the filler of its
+# neighbours' flavour (DPL-0050 with one flavour's fillers alone).
 set fillers {}
-foreach size {FILLER FILLERxp5} {
-    lappend fillers ${size}_ASAP7_75t_[lindex $vt_flavours 0]
+foreach vt $vt_flavours {
+    foreach size {FILLER FILLERxp5} {
+        lappend fillers ${size}_ASAP7_75t_$vt
+    }
 }
 filler_placement $fillers
 global_connect
