@@ -49,8 +49,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-    extract_parasitics
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set spef [file rootname $odb_file].$corner.clock_check.spef
     write_spef $spef
     read_spef $spef

@@ -39,8 +39,7 @@ write_sdc -no_timestamp $out_dir/6_final.sdc
 # =============================================================================
 
 # One set of rules for every corner, read into each corner in turn
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $out_dir/6_final.spef
