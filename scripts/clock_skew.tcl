@@ -49,7 +49,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set spef [file rootname $odb_file].$corner.clock_check.spef
     write_spef $spef
     read_spef $spef
