@@ -50,3 +50,9 @@ and on the placed databases of both outlines (run 04).
 
 In the same runs, mutants took 211 s on four cores and 135 s on eight. The
 early sign-off passed with the scan ports budgeted in mode ``func``.
+
+Later, ``.ci/run`` passed from a clean clone of ``e79c725`` with an empty home
+folder in 18 min 4 s (``time``: real 18m3.7s), on seven cores (``taskset -c
+0-6``) while detailed routing of run 08 ran on the other eight. That commit
+adds the power source check (``make power-sources-check``) and the idle power
+check on its hand-written bad input (``make check-idle-bad``) to CI.

@@ -31,4 +31,10 @@ under the run's number.
    06   62bc1a2      base     3_global  .          .         .         .      .         CI passed, 19 min 20 s
    06   fe3b251      base     3_global  .          .         .         .      .         CI passed, 22 min 4 s
    07   ddba629      base     1_synth   .          .         .         .      .         Full sign-off: function checks pass
+   08   fbf0d29      base     3_place   +85.5      0         -14.2     .      .         Clean clone; 11,350.4 um2 after scan frozen
+   08   1181779      base     4_cts     +1.4       0         +5.0      .      .         Tree balanced; 2,467 hold delay cells
+   08   1181779      base     5_global  -32.1      -71.8     +5.0      0      .         After repair against the global routes
+   08   813680c      base     6_final   -20.5      -98.7     +3.5      0      7         Extracted; full sign-off, see record 08
+   08   813680c      base     signoff   -20.5      -98.7     -40.3     0      7         Hold -40.3 in mode shift; IR 2.24%
+   06   e79c725      base     3_global  .          .         .         .      .         CI passed, 18 min 4 s on 7 cores
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

@@ -8,10 +8,12 @@
 # Each argument is a report.json of a sign-off run of the power check: FULL on
 # the workload's full-load window (load_start_ns to load_end_ns), IDLE on its
 # idle window (idle_start_ns to idle_end_ns: clocks running, no tile). The
-# standard-cell power of a run is its power_mw less macro_power_mw. The check
-# fails when idle standard-cell power is over 15% of full-load standard-cell
-# power, when a report lacks a figure, or when a run's window is not the one
-# that the workload printed for it.
+# standard-cell power of a run is its power_mw less macro_power_mw. The
+# windows are the workload's FIGURE lines, which the full run's bench check
+# records (bench_load_start_ns and so on); a run with --only power has no bench
+# figures. The check fails when idle standard-cell power is over 15% of
+# full-load standard-cell power, when a report lacks a figure, or when a run's
+# power window does not last as long as the window it stands for.
 
 import json
 import sys
@@ -35,25 +37,35 @@ def finish():
     sys.exit(0)
 
 
-def read(path, window):
+def load(path):
     try:
         with open(path) as handle:
-            report = json.load(handle)
+            return json.load(handle)
     except (OSError, ValueError) as error:
         fail(f"cannot read {path}: {error}")
         return None
+
+
+def window_length(report, path, window):
+    figures = report.get("figures", {})
+    names = [f"bench_{window}_start_ns", f"bench_{window}_end_ns"]
+    missing = [name for name in names if name not in figures]
+    if missing:
+        fail(f"{path}: no figure {', '.join(missing)}")
+        return None
+    return figures[names[1]] - figures[names[0]]
+
+
+def cell_power(report, path, window, length):
     figures = report.get("figures", {})
     power = report.get("checks", {}).get("power", {})
     if power.get("status") not in ("pass", "fail"):
         fail(f"{path}: the power check did not run to a result (status {power.get('status')})")
         return None
-    needed = ["power_mw", "macro_power_mw", "workload_ns",
-              f"bench_{window}_start_ns", f"bench_{window}_end_ns"]
-    missing = [name for name in needed if name not in figures]
+    missing = [name for name in ("power_mw", "macro_power_mw", "workload_ns") if name not in figures]
     if missing:
         fail(f"{path}: no figure {', '.join(missing)}")
         return None
-    length = figures[f"bench_{window}_end_ns"] - figures[f"bench_{window}_start_ns"]
     if abs(figures["workload_ns"] - length) > WINDOW_TOLERANCE_NS:
         fail(f"{path}: power window {figures['workload_ns']:.1f} ns is not the {window} window of {length:.1f} ns")
         return None
@@ -67,8 +79,16 @@ if len(sys.argv) != 3:
     print("usage: python3 scripts/idle_power.py FULL_REPORT IDLE_REPORT")
     sys.exit(2)
 
-full = read(sys.argv[1], "load")
-idle = read(sys.argv[2], "idle")
+full_report = load(sys.argv[1])
+idle_report = load(sys.argv[2])
+if full_report is None or idle_report is None:
+    finish()
+load_length = window_length(full_report, sys.argv[1], "load")
+idle_length = window_length(full_report, sys.argv[1], "idle")
+if load_length is None or idle_length is None:
+    finish()
+full = cell_power(full_report, sys.argv[1], "load", load_length)
+idle = cell_power(idle_report, sys.argv[2], "idle", idle_length)
 if full is None or idle is None:
     finish()
 if full <= 0:
