@@ -159,13 +159,16 @@ $(FLOW_OUT)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
 
 # The kit ships no layout for the fakeram macros, so their cells stay empty
 # and are checked as black boxes
+# KLayout takes the format from the name, so the partial file ends in .gds
+GDS_PART := $(FLOW_OUT)/6_final.part.gds
+
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram7_.*' $(PINNED) klayout -zz -rd design_name=$(DESIGN) \
 	    -rd in_def=$(FLOW_OUT)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
-	    -rd out_file=$(FLOW_OUT)/6_final.part.gds -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map="" \
+	    -rd out_file=$(GDS_PART) -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/logs/6_gds.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/logs/6_gds.log; exit 1; }
-	mv $(FLOW_OUT)/6_final.part.gds $@
+	mv $(GDS_PART) $@
 
 # Hand-off views: the abstract LEF and a Liberty timing model for each corner,
 # each corner in a session of its own
