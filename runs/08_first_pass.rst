@@ -16,11 +16,35 @@ detailed placement, and was stopped by hand once ``3_place.odb`` was written,
 because the clock tree stage of that commit stopped the session (see 3). The
 clone was brought to ``1181779``, which splits the tree from the repair, and
 ``make signoff`` was started again in the same folder: the content stamps kept
-the placement, and the flow went on from the tree. Later commits up to the one
-named in section 6 change only documents and the sign-off configuration, which
-the make run reads when it reaches the sign-off step.
+the placement, and the flow went on from the tree. Each later stop was
+mended in the main folder, the clone brought up to it and ``make signoff``
+started again, which went on from the stage that had stopped. Tool lines,
+cause, fix and outcome of each:
 
-The RTL is that of ``726c287`` (RTL freeze, section 7). The outline is
+- ``1181779``: the tree stage of ``fbf0d29`` ran the tree, the reorder and
+  the repair in one session (tried first on a copy of run 04's placement).
+  The first attempt stopped at the repair after the reorder with
+  ``[ERROR EST-0104] inconsistent parasitics state``; with a fresh
+  ``estimate_parasitics`` ahead of the repair, the second ended the session
+  after the tree without a message. Cause: the tree and the reorder edit the
+  database behind the estimator. Fix: ``tree.tcl`` saves ``4_tree.odb`` and
+  ``cts.tcl`` opens it afresh. After: both stages ran clean (section 2).
+- ``8127e82``: ``[ERROR DPL-0050] No fillers found for RVTN.`` Cause: the
+  fillers of the first flavour alone, in rows that mix L, R and SL cells.
+  Fix: the fillers of every flavour. After: filled.
+- ``c5bad28``: ``[ERROR RCX-0468] Can't open extraction model file``, then a
+  crash on exit in ``rcx::extRCModel::~extRCModel``. Cause:
+  ``define_process_corner`` took no file here. Fix: the rules on
+  ``extract_parasitics -ext_model_file``. After: extracted (section 5).
+- ``813680c``: ``RuntimeError: Cannot determine format from filename in
+  Layout.write``. Cause: KLayout takes the format from the name, and the
+  partial file was ``6_final.gds.part``. Fix: ``6_final.part.gds``. After:
+  the GDS was written.
+
+The sign-off step then ran at ``813680c``, whose sign-off configuration is
+that of ``19549d5``.
+
+The RTL is that of ``726c287`` (RTL freeze, section 8). The outline is
 260.28 x 130.14 um.
 
 2. Stages
@@ -66,10 +90,24 @@ session; the split stage ran clean.
   delay cells (HB*xp67) in two rounds: every path to a 15 ps margin, then the
   scan inputs to 5 ps.
 
-A trial of the tree script before the repair (same placement database as
-run 04) gave register arrivals from 399 to 471 ps at the 1st and 99th
-percentile (mean 435 ps), where the trial tree of run 05 spread from 160 to
-505 ps. The setup skew that ``report_clock_skew`` prints, 336 ps at clk_core,
+Before the run, trials of the tree alone on the placed database of run 04
+decided the script (about 7 min each, four threads). Register clock arrivals
+at the slow corner:
+
+.. table:: Tree trials
+
+   ======================================  ==============  =========  ========
+   Trial                                   1% to 99% (ps)  Mean (ps)  Max (ps)
+   ======================================  ==============  =========  ========
+   ``clock.tcl`` as committed              399 to 471      435.2      482
+   no unit gate moves, default clusters    400 to 463      430.3      489
+   ======================================  ==============  =========  ========
+
+A third trial with ``-balance_levels`` was stopped after ``[WARNING CTS-0132]
+-balance_levels is obsolete``, since it would have repeated the first. The
+two trials are alike, and the committed script, which places the unit gates
+near the root as the plan asks, was kept. The trial tree of run 05 spread
+from 160 to 505 ps. The setup skew that ``report_clock_skew`` prints, 336 ps at clk_core,
 is the clock gating check of a unit gate (clocked at the root, 133 ps) against
 a register at the far end of a gated branch (469 ps); the gate's enable has
 the rest of the cycle.
@@ -130,53 +168,54 @@ design, and their rows are removed.
 
 .. table:: Checks of run 08
 
-   ===========  ======  ===================================================================
-   Check        Result  Figure, or class and likely cause of the miss
-   ===========  ======  ===================================================================
-   design       PASS    14 of 14
-   bench        PASS    14 of 14
-   coverage     PASS    4 of 4 (99.6% of lines and branches, as in run 07)
-   mutants      PASS    2 of 2
-   size         PASS    2 of 2
-   goals        PASS    ``bench_symbols_per_cycle`` 7.9983
-   faults       PASS    1 of 1 (idle power check on 17%)
-   gatesim      pass    every run on the routed netlist (only the stale pending row failed)
-   equiv        pass    routed netlist equal to the synthesized one, with ``scan_en`` at 0
-   crossings    pass    resets synchronized; clk_core and clk_cfg timed as related
-   placement    pass    (stale pending row only)
-   macros       pass    (stale pending row only)
-   grid         pass    (stale pending row only)
-   antenna      pass    the kit has no antenna rules
-   drc          pass    (stale pending row only)
-   lvs          pass    metal and vias traced to cell pins; the kit has no LVS deck and the
-                        fakeram cells are black boxes taken as their LEF pins
-   power        pass    77.90 mW over the 2,428.8 ns full-load window at TT, 53.99 mW of it
-                        in the SRAMs
-   parasitics,  pass    (stale pending rows only)
+   =============  ======  ===================================================================
+   Check          Result  Figure, or class and likely cause of the miss
+   =============  ======  ===================================================================
+   design         PASS    14 of 14
+   bench          PASS    14 of 14
+   coverage       PASS    4 of 4 (99.6% of lines and branches, as in run 07)
+   mutants        PASS    2 of 2
+   size           PASS    2 of 2
+   goals          PASS    ``bench_symbols_per_cycle`` 7.9983
+   faults         PASS    1 of 1 (idle power check on 17%)
+   gatesim        pass    every run on the routed netlist (only the stale pending row failed)
+   equiv          pass    routed netlist equal to the synthesized one, with ``scan_en`` at 0
+   crossings      pass    resets synchronized; clk_core and clk_cfg timed as related
+   placement      pass    (stale pending row only)
+   macros         pass    (stale pending row only)
+   grid           pass    (stale pending row only)
+   antenna        pass    the kit has no antenna rules
+   drc            pass    (stale pending row only)
+   lvs            pass    metal and vias traced to cell pins; the kit has no LVS deck and the
+                          fakeram cells are black boxes taken as their LEF pins
+   power          pass    77.90 mW over the 2,428.8 ns full-load window at TT, 53.99 mW of it
+                          in the SRAMs
+   parasitics,    pass    (stale pending rows only)
    corners
-   sdc,         pass    (stale pending rows only)
+   sdc,           pass    (stale pending rows only)
    constrained,
    exceptions
-   structure    miss    29 constant outputs and 37 unread inputs not listed under
-                        [[allow]]: design facts (unused address and data bits, constant
-                        end bits) that each need a reason; not yet sorted
-   electrical   miss    20 pins over the 0.32 ns slew limit at SS and TT, 41 at FF,
-                        worst 1.40 ns at ``_125963_/A``; nets not yet traced
-   slack        miss    setup func SS -20.5 ps (14 endpoints, a slot's
-                        ``lane0_load_bits`` from ``pointer[2]``): no repair after
-                        routing. Hold shift -40.3 ps at SS (11 endpoints), ``scan_en`` to
-                        scan-enable pins: the flow repairs hold with ``scan_en`` held at 0
-   ir           miss    2.13% on VDD, 2.24% on VSS against 2%, at the code-length SRAM
-                        near the north edge: the grid's densest load under the fewest
-                        M7 sources
-   rtl          miss    6 of 292 outputs, 1,206 of 15,774 register next states and 7 of
-                        1,226 SRAM inputs differ from the RTL; gatesim and equiv pass, so
-                        the cause (the synthesized netlist against the RTL, or states the
-                        bench never reaches) is not yet found
-   routing      miss    7 M4 spacing violations at decode-table SRAM pins
-   clocks       miss    clock-pin slew 63.5 ps at TT against 60 ps, 10 of 15,552 pins
-   record       miss    no ``runs/signoff.csv`` yet
-   ===========  ======  ===================================================================
+   structure      miss    29 constant outputs and 37 unread inputs not listed under
+                          [[allow]]: design facts (unused address and data bits, constant
+                          end bits) that each need a reason; not yet sorted
+   electrical     miss    20 pins over the 0.32 ns slew limit at SS and TT, 41 at FF,
+                          worst 1.40 ns at ``_125963_/A``; nets not yet traced
+   slack          miss    setup func SS -20.5 ps (14 endpoints, a slot's
+                          ``lane0_load_bits`` from ``pointer[2]``): no repair after
+                          routing. Hold in shift -40.3 ps at SS (11 endpoints), -35.3 at TT
+                          and -27.9 at FF (17 each), ``scan_en`` to scan-enable pins: the
+                          flow repairs hold with ``scan_en`` held at 0
+   ir             miss    2.13% on VDD, 2.24% on VSS against 2%, at the code-length SRAM
+                          near the north edge: the grid's densest load under the fewest
+                          M7 sources
+   rtl            miss    6 of 292 outputs, 1,206 of 15,774 register next states and 7 of
+                          1,226 SRAM inputs differ from the RTL; gatesim and equiv pass, so
+                          the cause (the synthesized netlist against the RTL, or states the
+                          bench never reaches) is not yet found
+   routing        miss    7 M4 spacing violations at decode-table SRAM pins
+   clocks         miss    clock-pin slew 63.5 ps at TT against 60 ps, 10 of 15,552 pins
+   record         miss    no ``runs/signoff.csv`` yet
+   =============  ======  ===================================================================
 
 Figures of the run: clock latency 384 ps, clock skew 110 ps, port skew 57 ps,
 clock slew 63.5 ps, wire length 576,534 um, standard-cell area 12,224.6 um2.

@@ -26,16 +26,16 @@ first pass of the base outline to GDS and sign-off, from a clean clone
 | 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +85.5 ps, TNS 0 | run 08, `fbf0d29` |
 | 800 MHz after the tree and repair (parasitics from placement) | setup +1.4 ps, hold +5.0 ps (fast corner) | run 08, `1181779` |
 | 800 MHz after global routing and repair | setup -32.1 ps (TNS -71.8), hold +5.0 ps | run 08, `1181779` |
-| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup -20.5 ps at SS in `func` (14 endpoints, TNS -98.7); hold -40.3 ps at SS in `shift` (11 endpoints, `scan_en` to scan-enable pins); every other mode and corner met | run 08, `813680c` |
+| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup -20.5 ps at SS in `func` (14 endpoints, TNS -98.7); hold in `shift` misses at every corner: -40.3 ps at SS (11 endpoints), -35.3 at TT and -27.9 at FF (17 each), all `scan_en` to scan-enable pins; setup in `shift` and hold in `func` met at every corner | run 08, `813680c` |
 | The placed design in the short outline | +63.6 ps, TNS 0 (no tree or routing yet) | run 04, `62bc1a2` |
 | Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, which includes header, build and copy time) | run 07 (full `signoff run`), `ddba629` |
-| About 50,000 placed cells (an estimate), at most 100,000 | 69,875 placed, 76,615 after the tree and repair; 72,772 synthesized at `SLOTS = 8`, 52,051 at `SLOTS = 4` | runs 04 and 08 |
-| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | run 08 |
+| About 50,000 placed cells (an estimate), at most 100,000 | 69,875 placed and 76,615 after the tree and repair (run 08, `1181779`); 72,772 synthesized at `SLOTS = 8` (run 08, `fbf0d29`); 52,051 at `SLOTS = 4` (run 03, `726c287`) | runs 03 and 08 |
+| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | run 08, `813680c` |
 | Utilization 43% at RTL freeze, 2:1 outline | frozen: 11,350.4 um2 of cells after scan gives 260.28 x 130.14 um (42.7% at the floorplan, 42.1% placed) | run 08, `fbf0d29` |
 | Short outline: 7% of the height off the north edge | 260.28 x 120.96 um, 46.2% placed | run 04, `62bc1a2` |
 | Coverage at least 90% of lines and branches | 99.6% of lines, 99.6% of branches | run 07 (full `signoff run`), `ddba629` |
 | Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 in control logic | run 07 (full `signoff run`), `ddba629` |
-| SLVT share at most 32% | 3.3% after repair against the global routes | run 08 |
+| SLVT share at most 32% | 3.3% of 76,615 routed cells (`scripts/cell_mix.tcl`) | run 08, `813680c` |
 | Detailed routing without violations, no overflow | no global overflow; 7 M4 spacing violations at decode-table SRAM pins | run 08, `813680c` |
 | Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 2.13% VDD, 2.24% VSS, at the code-length SRAM | run 08, `813680c` |
 | Idle power at most 15% of full-load standard-cell power | 9.4% (2.245 of 23.908 mW; 77.90 mW total at full load with the SRAMs) | run 08, `813680c` and `scripts/idle_power.py` |
