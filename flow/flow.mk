@@ -34,7 +34,7 @@ export FLOW_SYNTH_DIR := $(SYNTH_DIR)
 export FLOW_RTL_FILES := $(RTL_FILES)
 export FLOW_LIB_DIR   := $(abspath $(LIB_DIR))
 
-.PHONY: synth floorplan global place tree cts route finish gds views check-floorplan check-scan check-clocks check-cells \
+.PHONY: synth floorplan global place tree cts route eco finish gds views check-floorplan check-scan check-clocks check-cells \
         check-scan-bad check-clocks-bad check-cells-bad check-idle-bad check-bad-inputs picture clean-flow FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
@@ -44,6 +44,7 @@ place:     $(FLOW_OUT)/3_place.odb
 tree:      $(FLOW_OUT)/4_tree.odb
 cts:       $(FLOW_OUT)/4_cts.odb
 route:     $(FLOW_OUT)/5_route.odb
+eco:       $(FLOW_OUT)/5_eco.odb
 finish:    $(FLOW_OUT)/6_final.odb
 gds:       $(FLOW_OUT)/6_final.gds
 
@@ -135,12 +136,18 @@ $(FLOW_OUT)/5_route.stamp: $(FLOW_OUT)/4_cts.odb FORCE
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_route.stamp
 	$(call RUN_OPENROAD,$(FLOW_OUT)/logs/5_route.log) flow/lib/route.tcl
 
+$(FLOW_OUT)/5_eco.stamp: $(FLOW_OUT)/5_route.odb FORCE
+	$(call stamp,$@,$(FLOW_OUT)/5_route.odb $(OPEN_SCRIPTS) flow/lib/eco.tcl)
+
+$(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/5_eco.stamp
+	$(call RUN_OPENROAD,$(FLOW_OUT)/logs/5_eco.log) flow/lib/eco.tcl
+
 # =============================================================================
 # Fill, hand-off views and GDS
 # =============================================================================
 
-$(FLOW_OUT)/6_final.stamp: $(FLOW_OUT)/5_route.odb FORCE
-	$(call stamp,$@,$(FLOW_OUT)/5_route.odb $(OPEN_SCRIPTS) flow/lib/finish.tcl)
+$(FLOW_OUT)/6_final.stamp: $(FLOW_OUT)/5_eco.odb FORCE
+	$(call stamp,$@,$(FLOW_OUT)/5_eco.odb $(OPEN_SCRIPTS) flow/lib/finish.tcl)
 
 # Also writes 6_final.def, .v, .sdc and .spef
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.stamp

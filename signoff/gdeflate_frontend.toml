@@ -76,6 +76,44 @@ from   = ["rst_core_n", "rst_cfg_n"]
 reason = "asynchronous reset pins, each synchronized by reset_sync in its own domain"
 
 # ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_rresp", "s_axil_bresp[0]"]
+reason = "a read always answers OKAY, and a write OKAY (0) or SLVERR (2), so bit 0 of bresp is always 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_sym_end[1]", "m_sym_end[2]", "m_sym_end[3]", "m_sym_end[4]", "m_sym_end[5]", "m_sym_end[6]", "m_sym_end[7]",
+          "m_sym_error[1]", "m_sym_error[2]", "m_sym_error[3]", "m_sym_error[4]", "m_sym_error[5]", "m_sym_error[6]",
+          "m_sym_error[7]"]
+reason = "only slot 0 of the marker beat is valid and no symbol beat carries either mark, so the marks of slots 1 to 7 are always 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_sym_lane[0]", "m_sym_lane[1]", "m_sym_lane[2]", "m_sym_lane[6]", "m_sym_lane[7]", "m_sym_lane[10]",
+          "m_sym_lane[12]", "m_sym_lane[17]", "m_sym_lane[20]", "m_sym_lane[21]", "m_sym_lane[26]", "m_sym_lane[30]"]
+reason = "slot s carries only lanes s, s + 8, s + 16 and s + 24, so the low three lane bits of a slot equal s when valid and 0 otherwise; these are the bits where s has a 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "addresses are byte addresses of 32-bit registers, and bits 1 and 0 are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[2]", "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]",
+          "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]",
+          "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]",
+          "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]",
+          "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+          "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+          "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the writable bits are CONTROL[1:0], START[0] and IRQ_STATUS[1:0], all in byte 0, so only wdata[1:0] and wstrb[0] are read"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

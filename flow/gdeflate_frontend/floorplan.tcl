@@ -108,10 +108,10 @@ set queue [lsort -command {apply {{a b} {
 }}} [instances_of fakeram7_64x256]]
 lassign [macro_size [lindex $queue 0]] queue_w queue_h
 set queue_x [expr {$core_x0 + $pin_channel}]
-if {$core_y0 + 2 * $queue_h <= $macro_ceiling} {
+if {$core_y0 + 2 * $queue_h + $stack_gap <= $macro_ceiling} {
     set queue_layout stacked
     place_sram [lindex $queue 0] $queue_x $core_y0 MY
-    place_sram [lindex $queue 1] $queue_x [expr {$core_y0 + $queue_h}] MY
+    place_sram [lindex $queue 1] $queue_x [expr {$core_y0 + $queue_h + $stack_gap}] MY
     set west_logic_x [expr {$queue_x + $queue_w + $macro_halo}]
 } else {
     # The west one faces east and the east one west, with the queue logic between
@@ -144,7 +144,7 @@ lassign [macro_size [lindex $decode 0]] table_w table_h
 # Two columns of four that face each other, slots 0 to 3 in the west column
 # and 4 to 7 in the east one, with the slots' logic between them
 set column_rows [expr {[llength $decode] / 2}]
-set column_h    [expr {$column_rows * $table_h}]
+set column_h    [expr {$column_rows * $table_h + ($column_rows - 1) * $stack_gap}]
 set column_y    [expr {$core_y0 + ($macro_ceiling - $core_y0 - $column_h) / 2}]
 if {$column_y < $core_y0} {
     error "floorplan: a column of $column_rows decode tables ([format %.1f $column_h] um) does not fit under the strip line"
@@ -152,7 +152,7 @@ if {$column_y < $core_y0} {
 set west_column_x [expr {$core_x0 + 0.34 * ($core_x1 - $core_x0)}]
 set east_column_x [expr {$core_x0 + 0.86 * ($core_x1 - $core_x0) - $table_w}]
 for {set row 0} {$row < $column_rows} {incr row} {
-    set y [expr {$column_y + $row * $table_h}]
+    set y [expr {$column_y + $row * ($table_h + $stack_gap)}]
     place_sram [lindex $decode $row] $west_column_x $y MY
     place_sram [lindex $decode [expr {$row + $column_rows}]] $east_column_x $y R0
 }

@@ -38,8 +38,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # =============================================================================
 
 # Their supply pins run across them on M4, under the core grid's M5 straps
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
+set wide_srams [lsearch -all -inline -not $macro_masters fakeram7_64x21]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $wide_srams \
     -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The code-length SRAM is 5.5 um wide, so the core grid's 5.4 um pitch left
+# one M5 pair to carry its 2.3 mW (2.13% drop in run 08). It gets four pairs
+# of its own, kept 1 um clear of the pin edge on either side.
+define_pdn_grid -name sram_narrow -voltage_domains CORE -macro -cells fakeram7_64x21 \
+    -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sram_narrow -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
+add_pdn_connect -grid sram_narrow -layers {M4 M5}
+add_pdn_connect -grid sram_narrow -layers {M5 M6}
 
 pdngen

@@ -103,6 +103,11 @@ set core_margin        1.08
 set macro_halo         2.0
 set pin_channel        6.0
 
+# Stacked SRAMs are kept apart: rd_out[0] lies 48 nm above the bottom edge,
+# and abutted, its wire broke the 72 nm wide-metal spacing to the M4
+# obstruction of the SRAM below (run 08)
+set stack_gap          0.54
+
 # =============================================================================
 # Placement and repair
 # =============================================================================
@@ -112,6 +117,12 @@ set place_padding      1
 set setup_margin       0
 set hold_margin        15
 set scan_hold_margin   5
+set eco_setup_margin   10
+
+# Clock-pin slew at the slow corner reads about 1.19 times the typical corner's
+# (75.8 against 63.5 ps in run 08), so 65 ps here keeps the typical corner
+# under the specification's 60 ps
+set eco_clock_slew     65
 
 set signal_layers      {M2 M7}
 set clock_layers       {M4 M7}

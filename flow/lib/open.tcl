@@ -62,6 +62,11 @@ proc open_stage {name {tree_built 0}} {
 # hold slack at the fast corner, so scan inputs are repaired to
 # scan_hold_margin once every other path has hold_margin. The full margin put
 # a buffer on most of the 15,000 links and failed legalization (DPL-0036).
+#
+# Mode func holds scan_en at 0, so its paths to the SE pins and clock gates
+# are timed only in mode shift. For the repair the case is lifted and scan_en
+# gets mode shift's hold budget (0 ps at the registers' mean arrival); its
+# setup budget there is half the tester's period and needs no repair.
 proc repair_hold {buffer_percent} {
     global vt_flavours hold_margin scan_hold_margin
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_[lindex $vt_flavours 0]]
@@ -72,7 +77,13 @@ proc repair_hold {buffer_percent} {
     set_false_path -hold -to $scan_inputs
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
     unset_path_exceptions -hold -to $scan_inputs
+
+    set scan_enable [get_ports scan_en]
+    unset_case_analysis $scan_enable
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0 $scan_enable
     repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent $buffer_percent
+    report_checks -path_delay min -through $scan_enable -digits 1
+    set_case_analysis 0 $scan_enable
     set_dont_use $delay_cells
 }
 
