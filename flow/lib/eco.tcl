@@ -1,107 +1,130 @@
 # -----------------------------------------------------------------------------
-# eco.tcl   setup and hold repair on the routed wires
+# eco.tcl   threshold swaps on the routed design
 # -----------------------------------------------------------------------------
 
+# The cells of one function share a footprint and pins in every threshold
+# flavour, so swapping a flavour needs no new routing. Moves that change a
+# footprint would need an incremental detailed route, which met over a
+# million violations in its first pass on this design.
 source flow/lib/open.tcl
-open_stage 5_route 1
-set block [ord::get_db_block]
 
 # =============================================================================
 # Routed parasitics
 # =============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_route.spef
+# Extraction rewrites the wires in memory and drops the router's patches, so
+# it runs in a session of its own and this one saves an untouched database
+set ::env(FLOW_EXTRACT_STAGE) 5_route
+exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+    -log $out_dir/logs/5_extract.log flow/lib/extract.tcl >@ stdout 2>@ stderr
+
+open_stage 5_route 1
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $out_dir/5_route.spef
 }
 report_stage 5_extracted
 
 # =============================================================================
-# Repair
+# Flavour helpers
 # =============================================================================
 
-# The same layers as the first routing; without them the router takes every
-# layer of the kit
-set_routing_layers -signal [join $signal_layers -] -clock M5-[lindex $clock_layers end]
+set fastest [lindex $vt_flavours end]
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc flavour_twin {master flavour} {
+    return [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$flavour]
 }
 
-global_route -start_incremental
+# Logic cells only: flops, clock gates, hold delay cells, ties and macros
+# keep their flavour
+proc swappable {cell} {
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {![regexp {_ASAP7_75t_[A-Z]+$} $master]} { return 0 }
+    foreach pattern {DFF* SDF* ICG* HB* TIE* DHL* DLL*} {
+        if {[string match $pattern $master]} { return 0 }
+    }
+    return 1
+}
 
-# Leaf buffers whose registers see more clock slew than eco_clock_slew at the
-# slow corner go up one drive strength
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set slow_leaves [dict create]
+# =============================================================================
+# Clock leaves
+# =============================================================================
+
+# A leaf buffer whose registers see more than eco_clock_slew at the slow
+# corner takes the fastest flavour
+set leaves [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin slew_max_rise] <= $eco_clock_slew} continue
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
         set cell [get_cells -of_objects $driver]
-        set index [lsearch $clock_buffers [get_property [get_lib_cells -of_objects $cell] name]]
-        if {$index >= 0 && $index < [llength $clock_buffers] - 1} {
-            dict set slow_leaves [get_full_name $cell] [lindex $clock_buffers [expr {$index + 1}]]
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        if {[string match BUF* $master] && $master ne [flavour_twin $master $fastest]} {
+            dict set leaves [get_full_name $cell] [flavour_twin $master $fastest]
         }
     }
 }
-dict for {name master} $slow_leaves {
+dict for {name master} $leaves {
     puts "eco: clock leaf $name to $master"
     replace_cell [get_cells $name] $master
 }
-
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-    -sequence unbuffer,sizeup,swap,buffer,clone,split -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp
-repair_hold 5
-
-# Only new and resized cells move in legalization
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+set worst 0
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match {ICG*} [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} continue
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets on a new, resized or moved cell lose their wires and are routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-set rewired 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rewired
-    }
-}
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} { incr routed }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets touched, $rewired wires removed, $routed nets keep their wires"
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_stage 5_eco_global
+puts "eco: worst register clock-pin slew [format %.1f $worst] ps at the slow corner"
 
 # =============================================================================
-# Detailed routing
+# Setup
 # =============================================================================
 
-detailed_route -output_drc $out_dir/reports/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
+# The logic cells of every path under eco_setup_margin at the slow corner
+# take the fastest flavour, round by round
+set original [dict create]
+for {set round 1} {$round <= 10} {incr round} {
+    set changed 0
+    foreach path [find_timing_paths -path_delay max -scenes slow -sort_by_slack \
+                      -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[dict exists $original $name] || ![swappable $cell]} continue
+            set master [get_property [get_lib_cells -of_objects $cell] name]
+            if {$master eq [flavour_twin $master $fastest]} continue
+            dict set original $name $master
+            replace_cell $cell [flavour_twin $master $fastest]
+            incr changed
+        }
+    }
+    puts "eco: setup round $round, [expr {$changed}] cells to $fastest, slow WNS [corner_slack slow max] ps"
+    if {!$changed} break
+}
+
+# =============================================================================
+# Hold
+# =============================================================================
+
+# A swapped cell on a path that now misses hold at the fast corner goes back
+proc restore_on_hold_misses {} {
+    global original
+    set restored 0
+    foreach path [find_timing_paths -path_delay min -scenes fast -sort_by_slack \
+                      -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $original $name]} {
+                replace_cell [get_cells $name] [dict get $original $name]
+                dict unset original $name
+                incr restored
+            }
+        }
+    }
+    return $restored
+}
+puts "eco: [restore_on_hold_misses] swapped cells restored for hold; fast hold WNS [corner_slack fast min] ps"
+
+report_stage 5_eco
 save_stage 5_eco
