@@ -260,6 +260,9 @@ check-idle-bad:
 	@if python3 scripts/idle_power.py tests/cases/checks/power_full.json tests/cases/checks/power_idle_over.json; \
 	then echo "check-idle-bad: the idle power check passed 17%"; exit 1; \
 	else echo "check-idle-bad: the idle power check failed on 17%, as it must"; fi
+	@if python3 scripts/idle_power.py tests/cases/checks/power_full.json tests/cases/checks/power_idle_other_layout.json; \
+	then echo "check-idle-bad: the idle power check passed reports of two layouts"; exit 1; \
+	else echo "check-idle-bad: the idle power check failed on reports of two layouts, as it must"; fi
 
 check-bad-inputs: check-scan-bad check-clocks-bad check-cells-bad check-idle-bad
 

@@ -13,7 +13,9 @@
 # records (bench_load_start_ns and so on); a run with --only power has no bench
 # figures. The check fails when idle standard-cell power is over 15% of
 # full-load standard-cell power, when a report lacks a figure, or when a run's
-# power window does not last as long as the window it stands for.
+# power window does not last as long as the window it stands for, or when the
+# two runs did not read the same layout (the hashes of the .odb and .gds files
+# under each report's inputs).
 
 import json
 import sys
@@ -75,6 +77,18 @@ def cell_power(report, path, window, length):
     return cells
 
 
+def same_layout(full_report, idle_report):
+    full_inputs = full_report.get("inputs", {})
+    idle_inputs = idle_report.get("inputs", {})
+    layouts = sorted(name for name in set(full_inputs) & set(idle_inputs) if name.endswith((".odb", ".gds")))
+    if not layouts:
+        fail("the reports name no layout file in common under inputs")
+        return
+    for name in layouts:
+        if full_inputs[name] != idle_inputs[name]:
+            fail(f"{name} differs between the two runs")
+
+
 if len(sys.argv) != 3:
     print("usage: python3 scripts/idle_power.py FULL_REPORT IDLE_REPORT")
     sys.exit(2)
@@ -83,6 +97,7 @@ full_report = load(sys.argv[1])
 idle_report = load(sys.argv[2])
 if full_report is None or idle_report is None:
     finish()
+same_layout(full_report, idle_report)
 load_length = window_length(full_report, sys.argv[1], "load")
 idle_length = window_length(full_report, sys.argv[1], "idle")
 if load_length is None or idle_length is None:
