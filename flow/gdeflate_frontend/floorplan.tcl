@@ -157,15 +157,15 @@ for {set row 0} {$row < $column_rows} {incr row} {
     place_sram [lindex $decode [expr {$row + $column_rows}]] $east_column_x $y R0
 }
 
-# Build and code-length tables: north centre, between the columns, both facing
-# east. The placer draws the header decoder and table builder east of them,
-# toward the east column, in both outlines (run 02).
+# Build and code-length tables: north centre, between the columns, with their
+# pins facing each other across the header gap. Facing east, the code-length
+# table had its writers west of it once the grid and ties changed (run 10).
 set lengths [instances_of fakeram7_64x21]
 lassign [macro_size $lengths] lengths_w lengths_h
 set centre_x [expr {($west_column_x + $table_w + $east_column_x) / 2}]
 set header_gap 14.0
 place_sram $build [expr {$centre_x - $header_gap / 2 - $table_w}] [expr {$macro_ceiling - $table_h}] MY
-place_sram $lengths [expr {$centre_x + $header_gap / 2}] [expr {$macro_ceiling - $lengths_h}] MY
+place_sram $lengths [expr {$centre_x + $header_gap / 2}] [expr {$macro_ceiling - $lengths_h}] R0
 
 # =============================================================================
 # Halos
