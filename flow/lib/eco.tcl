@@ -80,24 +80,35 @@ puts "eco: worst register clock-pin slew [format %.1f $worst] ps at the slow cor
 # The logic cells of every path under eco_setup_margin at the slow corner
 # take the fastest flavour, round by round
 set original [dict create]
-for {set round 1} {$round <= 10} {incr round} {
-    set changed 0
-    foreach path [find_timing_paths -path_delay max -scenes slow -sort_by_slack \
-                      -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+
+# Timing updates after a swap free the path objects, so each round lists its
+# cells first and swaps them after
+proc path_cells {paths} {
+    set names {}
+    foreach path $paths {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[get_property $pin is_port]} continue
-            set cell [get_cells -of_objects $pin]
-            set name [get_full_name $cell]
-            if {[dict exists $original $name] || ![swappable $cell]} continue
-            set master [get_property [get_lib_cells -of_objects $cell] name]
-            if {$master eq [flavour_twin $master $fastest]} continue
-            dict set original $name $master
-            replace_cell $cell [flavour_twin $master $fastest]
-            incr changed
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+            lappend names [get_full_name [get_cells -of_objects $pin]]
         }
     }
-    puts "eco: setup round $round, [expr {$changed}] cells to $fastest, slow WNS [corner_slack slow max] ps"
+    return [lsort -unique $names]
+}
+
+for {set round 1} {$round <= 10} {incr round} {
+    set changed 0
+    set names [path_cells [find_timing_paths -path_delay max -scenes slow -sort_by_slack \
+                               -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_margin]]
+    foreach name $names {
+        set cell [get_cells $name]
+        if {[dict exists $original $name] || ![swappable $cell]} continue
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        if {$master eq [flavour_twin $master $fastest]} continue
+        dict set original $name $master
+        replace_cell $cell [flavour_twin $master $fastest]
+        incr changed
+    }
+    puts "eco: setup round $round, $changed cells to $fastest, slow WNS [corner_slack slow max] ps"
     if {!$changed} break
 }
 
@@ -109,22 +120,40 @@ for {set round 1} {$round <= 10} {incr round} {
 proc restore_on_hold_misses {} {
     global original
     set restored 0
-    foreach path [find_timing_paths -path_delay min -scenes fast -sort_by_slack \
-                      -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port]} continue
-            set name [get_full_name [get_cells -of_objects $pin]]
-            if {[dict exists $original $name]} {
-                replace_cell [get_cells $name] [dict get $original $name]
-                dict unset original $name
-                incr restored
-            }
+    foreach name [path_cells [find_timing_paths -path_delay min -scenes fast -sort_by_slack \
+                                  -group_path_count 500 -endpoint_path_count 1 -slack_max 0]] {
+        if {[dict exists $original $name]} {
+            replace_cell [get_cells $name] [dict get $original $name]
+            dict unset original $name
+            incr restored
         }
     }
     return $restored
 }
 puts "eco: [restore_on_hold_misses] swapped cells restored for hold; fast hold WNS [corner_slack fast min] ps"
+
+# Cells on a path that still misses hold at the fast corner, flops included,
+# take the slowest flavour where the setup through them keeps eco_setup_margin
+set slowest [lindex $vt_flavours 1]
+set slowed 0
+foreach name [path_cells [find_timing_paths -path_delay min -scenes fast -sort_by_slack \
+                              -group_path_count 500 -endpoint_path_count 1 -slack_max 0]] {
+    set cell [get_cells $name]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {![regexp {_ASAP7_75t_[A-Z]+$} $master] || [string match ICG* $master]} continue
+    set twin [flavour_twin $master $slowest]
+    if {$twin eq $master} continue
+    replace_cell $cell $twin
+    set setup_slack [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $cell -filter "direction==output"] {
+        get_property $pin slack_max}]]
+    if {$setup_slack < $eco_setup_margin} {
+        replace_cell $cell $master
+        continue
+    }
+    puts "eco: $name to $twin for hold"
+    incr slowed
+}
+puts "eco: $slowed cells to $slowest for hold; fast hold WNS [corner_slack fast min] ps, slow setup WNS [corner_slack slow max] ps"
 
 report_stage 5_eco
 save_stage 5_eco
