@@ -37,4 +37,13 @@ under the run's number.
    08   813680c      base     6_final   -20.5      -98.7     +3.5      0      7         Extracted; full sign-off, see record 08
    08   813680c      base     signoff   -20.5      -98.7     -40.3     0      7         Hold -40.3 in mode shift; IR 2.24%
    06   e79c725      base     3_global  .          .         .         .      .         CI passed, 18 min 4 s on 7 cores
+   09   cfd591a      base     5_eco     .          .         .         .      .         Resize-and-reroute ECO on run 08: stopped
+   09   1100564      base     6_final   +10.2      0         +3.5      0      .         Threshold-swap ECO on run 08's database
+   10   1100564      base     3_place   +86.2      0         -14.0     .      .         Clean clone, one make signoff
+   10   1100564      base     5_global  -32.4      -178.0    +5.0      0      .         After repair against the global routes
+   10   1100564      base     6_final   +10.2      0         -4.0      0      0         Extracted after the ECO; see record 10
+   10   1100564      base     signoff   +10.2      0         -4.0      0      0         22 checks pass; hold 2 links; rtl open
+   10   897d0e8      base     3_global  .          .         .         .      .         CI passed, 17 min 36 s on 7 cores
+   11   1100564      short    4_cts     +0.2       0         +4.4      .      .         Area 12,217.7; 76,617 cells
+   11   1100564      short    5_global  -64.5      -1,919.8  -7.9      0      .         Legalization failed after repair
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

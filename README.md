@@ -10,83 +10,80 @@ counters over AXI4-Lite. It is one flat level in ASAP7 at 800 MHz, with
 
 ![Routed base outline](runs/figures/route_base.png)
 
-The picture shows the routed base outline of run 08 by cell class: SRAM macros
+The picture shows the routed base outline of run 10 by cell class: SRAM macros
 (dark), flops (green), logic (blue), buffers (orange), clock gates (magenta) and
 clock buffers.
 
 ## Targets and results
 
 The table compares the specification's targets with what has been measured.
-Every figure names the run and the commit that produced it. Run 08 is the
-first pass of the base outline to GDS and sign-off, from a clean clone
-(`runs/08_first_pass.rst`).
+Every figure names the run and the commit that produced it. Run 10 is one
+uninterrupted `make signoff` of the base outline from a clean clone
+(`runs/10_signoff_base.rst`); its build is that of `1100564`.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +85.5 ps, TNS 0 | run 08, `fbf0d29` |
-| 800 MHz after the tree and repair (parasitics from placement) | setup +1.4 ps, hold +5.0 ps (fast corner) | run 08, `1181779` |
-| 800 MHz after global routing and repair | setup -32.1 ps (TNS -71.8), hold +5.0 ps | run 08, `1181779` |
-| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup -20.5 ps at SS in `func` (14 endpoints, TNS -98.7); hold in `shift` misses at every corner: -40.3 ps at SS (11 endpoints), -35.3 at TT and -27.9 at FF (17 each), all `scan_en` to scan-enable pins; setup in `shift` and hold in `func` met at every corner | run 08, `813680c` |
-| The placed design in the short outline | +63.6 ps, TNS 0 (no tree or routing yet) | run 04, `62bc1a2` |
-| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, which includes header, build and copy time) | run 07 (full `signoff run`), `ddba629` |
-| About 50,000 placed cells (an estimate), at most 100,000 | 69,875 placed and 76,615 after the tree and repair (run 08, `1181779`); 72,772 synthesized at `SLOTS = 8` (run 08, `fbf0d29`); 52,051 at `SLOTS = 4` (run 03, `726c287`) | runs 03 and 08 |
-| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | run 08, `813680c` |
-| Utilization 43% at RTL freeze, 2:1 outline | frozen: 11,350.4 um2 of cells after scan gives 260.28 x 130.14 um (42.7% at the floorplan, 42.1% placed) | run 08, `fbf0d29` |
-| Short outline: 7% of the height off the north edge | 260.28 x 120.96 um, 46.2% placed | run 04, `62bc1a2` |
-| Coverage at least 90% of lines and branches | 99.6% of lines, 99.6% of branches | run 07 (full `signoff run`), `ddba629` |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 in control logic | run 07 (full `signoff run`), `ddba629` |
-| SLVT share at most 32% | 3.3% of 76,615 routed cells (`scripts/cell_mix.tcl`) | run 08, `813680c` |
-| Detailed routing without violations, no overflow | no global overflow; 7 M4 spacing violations at decode-table SRAM pins | run 08, `813680c` |
-| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 2.13% VDD, 2.24% VSS, at the code-length SRAM | run 08, `813680c` |
-| Idle power at most 15% of full-load standard-cell power | 9.4% (2.245 of 23.908 mW; 77.90 mW total at full load with the SRAMs) | run 08, `813680c` and `scripts/idle_power.py` |
-| Clock: registers on port paths near the mean arrival; clock-pin slew at most 60 ps at TT | own check passes at SS and FF (within 30 ps); sign-off port skew 57 ps; slew 63.5 ps on 10 of 15,552 pins | run 08, `813680c` |
-| Scan: every chain shifts without loss | 16 chains, 15,550 flops, pass on the routed netlist | run 08, `813680c` |
-| DRC, LVS (traced), antenna, equivalence to the synthesized netlist, crossings, gate-level runs on the routed netlist | pass | run 08, `813680c` |
-| The routed netlist matches the RTL (signoff `rtl`) | 6 of 292 outputs and 1,206 of 15,774 register next states differ; cause not yet found | run 08, `813680c` |
-
+| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +86.2 ps, TNS 0 | run 10, `1100564` |
+| 800 MHz after global routing and repair | setup -32.4 ps (TNS -178.0), hold +5.0 ps | run 10, `1100564` |
+| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup met everywhere, +10.2 ps at SS in `func` after the threshold-swap ECO (-13.2 ps before it); hold misses -4.0 ps at FF in both modes on 2 scan links; hold at SS and TT met | run 10, `1100564` |
+| The same with the ECO's hold step | fast hold +1.5 ps, slow setup +10.2 ps on a copy of run 10's routed database (hold +1.7 ps after extraction) | run 09 (`signoff run --only slack` passed), `8247753` |
+| The short outline | placed +23.5 ps; after the tree +0.2 ps; global routing without overflow at -64.5 ps; legalization after the repair failed (DPL-0036, four stream-input flops) | run 11, `1100564` |
+| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, which includes header, build and copy time) | run 10, `1100564` |
+| About 50,000 placed cells (an estimate), at most 100,000 | 76,625 placed after the tree, repair and routing; 72,773 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03, `726c287`) | run 10, `1100564` |
+| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | run 10, `1100564` |
+| Utilization 43% at RTL freeze, 2:1 outline | frozen: 11,350.4 um2 of cells after scan gives 260.28 x 130.14 um (42.7% at the floorplan, 45.9% routed) | runs 08 and 10 |
+| Short outline: 7% of the height off the north edge | 260.28 x 120.96 um, 46.8% at the floorplan | run 11, `1100564` |
+| Coverage at least 90% of lines and branches | 99.6% of lines, 99.6% of branches | run 10, `1100564` |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | run 10, `1100564` |
+| SLVT share at most 32% | 3.4% of 76,583 cells (`scripts/cell_mix.tcl`) | run 10, `1100564` |
+| Detailed routing without violations, no overflow | no overflow; 0 violations after 7 passes | run 10, `1100564` |
+| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.35% VDD, 1.51% VSS | run 10, `1100564` |
+| Idle power at most 15% of full-load standard-cell power | 9.4% (77.85 mW total at full load, 53.99 mW in the SRAMs) | run 10, `1100564` and `scripts/idle_power.py` |
+| Clock-pin slew at most 60 ps at TT; port skew | 52.96 ps; sign-off port skew 42.3 ps against 62.5 ps | run 10, `1100564` |
+| Port registers within 30 ps of their clock's mean (own check) | misses at SS: `m_sym` registers up to +42.4 ps (234 over); passes at FF | run 10, `1100564` |
+| Scan: every chain shifts without loss | 16 chains, 15,550 flops, pass on the routed netlist | run 10, `1100564` |
+| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, slew and capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | run 10, `1100564` |
+| The routed netlist matches the RTL (signoff `rtl`) | 6 of 292 outputs, 1,207 of 15,774 register next states and 7 SRAM inputs differ; cause not yet found | run 10, `1100564` |
 
 ## Status
 
-The figures come from the runs recorded in `runs/`; each row names its
-commit. The RTL is frozen at `726c287`. The design is **not signed off**:
-run 08's `signoff run` gave SIGNOFF FAIL, and every miss stands in
-`signoff/pending` with its figure.
+The design is **not signed off**: run 10's `signoff run` gave SIGNOFF FAIL,
+with 22 checks passed on the design. Every miss stands in `signoff/pending`
+with its figure. The RTL is frozen at `726c287`. This README's figures come
+from runs 09 to 11; the flow at the last commit differs from run 10's build
+by the ECO's hold step, the code-length SRAM's orientation (faced west so
+that the floorplan check in CI passes) and the ECO stage's content stamp;
+the first two have not been through a full run.
 
 Closed:
 - Specification, interface, design review (R1 to R19) and the reference model
   with its generated cases.
-- The full RTL at `SLOTS = 8`, hand-written and pipelined for 1.25 ns, frozen
-  at `726c287` with 11,350.4 um2 of cells after scan and the outline
-  260.28 x 130.14 um. `SLOTS = 4` would come nearer the estimated 50,000
-  cells (52,051 synthesized against 72,772), but it halves the throughput below
-  the specification's goal of 7.9 symbols a cycle and drops four decode-table
-  macros, so the estimate is reported as missed and the design keeps its
-  function.
-- The bench, coverage (in CI), the four-state reset check (`make xcheck`) and
-  mutant testing. `.ci/run` passed from a clean clone with an empty home
-  folder in 18 min 4 s at `e79c725` (run 06).
-- The first pass of the base outline to GDS (run 08): scan stitched by
-  placement and reordered by clock leaf, the clock tree with the unit gates
-  at the root and the SRAMs on the register tree, hold repair, global routing
-  without overflow, detailed routing, fill, GDS, LEF and Liberty views, and
-  the full `signoff run` in both modes at three corners.
-- The own checks, each seen to fail on a bad input: scan shift
-  (`scripts/scan_shift.tcl`), clock insertion and skew
-  (`scripts/clock_skew.tcl`), SLVT share, utilization and outline
-  (`scripts/cell_mix.tcl`), idle power (`scripts/idle_power.py`), four-state
-  reset (`scripts/reset_xcheck.tcl`). All pass on run 08's routed design.
+- The full RTL at `SLOTS = 8`, frozen at `726c287` with 11,350.4 um2 of cells
+  after scan and the outline 260.28 x 130.14 um. `SLOTS = 4` would come nearer
+  the estimated 50,000 cells, but it halves the throughput below the goal of
+  7.9 symbols a cycle, so the estimate is reported as missed.
+- The bench, coverage, the four-state reset check and mutant testing, in CI.
+  `.ci/run` passed from a clean clone with an empty home folder in 17 min 36 s
+  at `897d0e8`.
+- The base outline to GDS in one `make signoff` (run 10): routing clean, IR
+  drop, clock slew, electrical limits, setup in both modes at every corner,
+  constant outputs and unread inputs with reasons, and `runs/signoff.csv`.
+- The own checks, each seen to fail on a bad input: scan shift, clock
+  insertion and skew, SLVT share and outline, idle power (now also failing on
+  reports of two layouts), four-state reset.
 
-Open (each in `signoff/pending`):
-- Setup -20.5 ps at SS: no repair after detailed routing yet. Hold -40.3 ps in
-  mode `shift` from `scan_en`, which the flow holds at 0 while it repairs.
-- IR drop 2.13% and 2.24% against 2%, at the code-length SRAM.
-- 7 M4 spacing violations at decode-table SRAM pins; clock-pin slew 63.5 ps on
-  10 pins; 20 to 41 pins over the 0.32 ns slew limit.
-- The `rtl` check: outputs and registers differ from the RTL in its random
-  cycles, while the gate-level bench runs and `equiv` pass; not yet explained.
-- Constant outputs and unread inputs to be listed with reasons.
-- `runs/signoff.csv` (a run with `--record`), and the short outline past
-  placement.
+Open:
+- Hold -4.0 ps at FF on two scan links (run 10). The ECO's new hold step
+  mended it on a copy of the database; a full run with it is still to come.
+- The own port-window check at SS: `m_sym` registers up to +42.4 ps from the
+  mean against 30 ps. The tree needs a leaf of their own for them.
+- The `rtl` check: outputs and registers differ from the RTL while the
+  gate-level bench runs and `equiv` pass; not explained.
+- The short outline: legalization after the repair at global routing fails
+  beside the west pins (run 11).
+- The first ECO (resize, buffer and reroute) met over a million violations in
+  its incremental detailed route (run 09), so post-route repairs are limited
+  to threshold swaps, which keep every footprint.
 
 ## Documents
 
@@ -112,8 +109,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make lint` | Verilator lint at `SLOTS` 8 and 4; `SLOTS = 16` must be refused |
 | `make cases` | Regenerates `tests/cases/` from the reference model in `model/` |
 | `make place OUTLINE=base\|short THREADS=8` | Synthesis, floorplan with scan, placement and timing repair |
-| `make tree cts route finish gds views` | Clock tree, repair, routing, fill, GDS, LEF and Liberty views |
-| `make signoff` | Builds to GDS from a clean checkout, runs `signoff run` in full, the idle window's power, and the own checks with their bad inputs (outside CI; about four hours on eight threads, up to 31 GB) |
+| `make tree cts route eco finish gds views` | Clock tree, repair, routing, the threshold-swap ECO on the routed database, fill, GDS, LEF and Liberty views |
+| `make signoff` | Builds to GDS from a clean checkout, runs `signoff run` in full, the idle window's power, and the own checks with their bad inputs (outside CI; about three hours on eight threads, up to 31 GB); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make check-scan check-clocks check-cells` | The own scan, clock and cell checks on the routed design |
 | `make power-sources` | Regenerates `signoff/gdeflate_frontend.power.toml` from the grid |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
