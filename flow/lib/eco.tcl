@@ -12,8 +12,8 @@ source flow/lib/open.tcl
 # Routed parasitics
 # =============================================================================
 
-# Extraction rewrites the wires in memory and drops the router's patches, so
-# it runs in a session of its own and this one saves an untouched database
+# Extracted in a session of its own (see extract.tcl), so that this one saves
+# the routed wires untouched
 set ::env(FLOW_EXTRACT_STAGE) 5_route
 exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
     -log $out_dir/logs/5_extract.log flow/lib/extract.tcl >@ stdout 2>@ stderr
@@ -34,11 +34,15 @@ proc flavour_twin {master flavour} {
     return [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$flavour]
 }
 
+proc flavoured {master} {
+    return [regexp {_ASAP7_75t_[A-Z]+$} $master]
+}
+
 # Logic cells only: flops, clock gates, hold delay cells, ties and macros
 # keep their flavour
 proc swappable {cell} {
     set master [get_property [get_lib_cells -of_objects $cell] name]
-    if {![regexp {_ASAP7_75t_[A-Z]+$} $master]} { return 0 }
+    if {![flavoured $master]} { return 0 }
     foreach pattern {DFF* SDF* ICG* HB* TIE* DHL* DLL*} {
         if {[string match $pattern $master]} { return 0 }
     }
@@ -133,14 +137,15 @@ proc restore_on_hold_misses {} {
 puts "eco: [restore_on_hold_misses] swapped cells restored for hold; fast hold WNS [corner_slack fast min] ps"
 
 # Cells on a path that still misses hold at the fast corner, flops included,
-# take the slowest flavour where the setup through them keeps eco_setup_margin
+# take the slowest flavour where the setup through them keeps eco_setup_margin.
+# Of L, R and SL, R has the highest threshold.
 set slowest [lindex $vt_flavours 1]
 set slowed 0
 foreach name [path_cells [find_timing_paths -path_delay min -scenes fast -sort_by_slack \
                               -group_path_count 500 -endpoint_path_count 1 -slack_max 0]] {
     set cell [get_cells $name]
     set master [get_property [get_lib_cells -of_objects $cell] name]
-    if {![regexp {_ASAP7_75t_[A-Z]+$} $master] || [string match ICG* $master]} continue
+    if {![flavoured $master] || [string match ICG* $master]} continue
     set twin [flavour_twin $master $slowest]
     if {$twin eq $master} continue
     replace_cell $cell $twin

@@ -2,8 +2,8 @@
 # extract.tcl   parasitics of a routed stage
 # -----------------------------------------------------------------------------
 
-# Extraction rewrites the wires in memory, so it runs in a session of its own
-# and the stage database is left as it was
+# Extraction rewrites the wires in memory and drops the router's patches, so
+# it runs in a session of its own and the stage database is left as it was
 source flow/lib/open.tcl
 set stage $::env(FLOW_EXTRACT_STAGE)
 open_stage $stage 1
