@@ -126,3 +126,7 @@ extracted the result at +10.2 ps setup and +1.7 ps hold, and
 ``signoff run --only slack`` on it (scratch clone, sign-off configuration of
 ``897d0e8``) passed setup and hold in both modes at every corner: setup
 +10.2 ps, hold +1.7 ps. Its only FAIL lines were the pending rows of run 08.
+
+After a refactor of the script with no change in behaviour (``36b4ce9``), the
+same copy gave the same 68 setup swaps, the same four hold swaps and the same
+figures (+10.2 ps setup, +1.5 ps hold before extraction).

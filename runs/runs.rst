@@ -39,6 +39,7 @@ under the run's number.
    06   e79c725      base     3_global  .          .         .         .      .         CI passed, 18 min 4 s on 7 cores
    09   cfd591a      base     5_eco     .          .         .         .      .         Resize-and-reroute ECO on run 08: stopped
    09   1100564      base     6_final   +10.2      0         +3.5      0      .         Threshold-swap ECO on run 08's database
+   09   8247753      base     6_final   +10.2      0         +1.7      0      .         Hold step on run 10's database; slack passes
    10   1100564      base     3_place   +86.2      0         -14.0     .      .         Clean clone, one make signoff
    10   1100564      base     5_global  -32.4      -178.0    +5.0      0      .         After repair against the global routes
    10   1100564      base     6_final   +10.2      0         -4.0      0      0         Extracted after the ECO; see record 10

@@ -31,7 +31,7 @@ uninterrupted `make signoff` of the base outline from a clean clone
 | Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, which includes header, build and copy time) | run 10, `1100564` |
 | About 50,000 placed cells (an estimate), at most 100,000 | 76,625 placed after the tree, repair and routing; 72,773 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03, `726c287`) | run 10, `1100564` |
 | 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | run 10, `1100564` |
-| Utilization 43% at RTL freeze, 2:1 outline | frozen: 11,350.4 um2 of cells after scan gives 260.28 x 130.14 um (42.7% at the floorplan, 45.9% routed) | runs 08 and 10 |
+| Utilization 43% at RTL freeze, 2:1 outline | frozen: 11,350.4 um2 of cells after scan gives 260.28 x 130.14 um (42.7% at the floorplan, 45.9% routed) | run 08, `fbf0d29` (freeze); run 10, `1100564` (routed) |
 | Short outline: 7% of the height off the north edge | 260.28 x 120.96 um, 46.8% at the floorplan | run 11, `1100564` |
 | Coverage at least 90% of lines and branches | 99.6% of lines, 99.6% of branches | run 10, `1100564` |
 | Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | run 10, `1100564` |
@@ -63,8 +63,8 @@ Closed:
   the estimated 50,000 cells, but it halves the throughput below the goal of
   7.9 symbols a cycle, so the estimate is reported as missed.
 - The bench, coverage, the four-state reset check and mutant testing, in CI.
-  `.ci/run` passed from a clean clone with an empty home folder in 17 min 36 s
-  at `897d0e8`.
+  `.ci/run` passed from a clean clone with an empty home folder in 17 min 12 s
+  at `c591002` (17 min 36 s at `897d0e8`).
 - The base outline to GDS in one `make signoff` (run 10): routing clean, IR
   drop, clock slew, electrical limits, setup in both modes at every corner,
   constant outputs and unread inputs with reasons, and `runs/signoff.csv`.
