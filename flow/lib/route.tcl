@@ -14,7 +14,24 @@ set_routing_layers -signal [join $signal_layers -] -clock M5-[lindex $clock_laye
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/reports/5_congestion.rpt
-estimate_parasitics -global_routing
+
+# The scaled M5 to M7 values of set_parasitic_model fit the tree, whose nets
+# are routed there at twice the spacing (run 15). Signal nets on those layers
+# route at the platform's values, and the scaled ones left three pins over the
+# slew limit and one endpoint 49 ps short of setup once extracted (run 16). A
+# layer value serves every net on the layer, so slew and setup are repaired on
+# the platform's values and hold, which the clock decides, on the scaled ones.
+proc layer_values {which} {
+    global platform_dir
+    switch -- $which {
+        signal { source $platform_dir/setRC.tcl }
+        clock  { set_parasitic_model }
+        default { error "layer_values: $which" }
+    }
+    estimate_parasitics -global_routing
+}
+
+layer_values signal
 report_stage 5_global
 write_db $out_dir/5_global.odb
 
@@ -35,13 +52,17 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
 source flow/lib/flavour.tcl
 swap_setup_paths $route_setup_margin route
 
+layer_values clock
 repair_hold 5
 
-# Legalize the repairs and reroute only the nets that moved
+# Legalize the repairs and reroute only the nets that moved. The stage's hold
+# figure is read on the clock's values, its setup and slew on the signals'.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+layer_values clock
+report_stage 5_repaired_clock
+layer_values signal
 report_stage 5_repaired
 write_db $out_dir/5_repaired.odb
 
