@@ -20,7 +20,7 @@ RUN_SHORT     = $(SHORT_ENV) $(call RUN_OPENROAD,$(SHORT_OUT)/logs/$(1).log)
 
 .PHONY: short-floorplan short-global short-place short-tree short-cts short-route short-eco short-finish short-gds \
         signoff-short power-sources-short power-sources-short-check check-floorplan-short check-pins-short \
-        check-floorplan-bad check-scan-short check-clocks-short check-cells-short
+        check-floorplan-bad check-scan-short check-clocks-short check-cells-short frozen-except-bad
 
 short-floorplan: $(SHORT_OUT)/2_floorplan.odb
 short-global:    $(SHORT_OUT)/3_global.odb
@@ -162,7 +162,7 @@ check-floorplan-bad: $(PINS_OUT)/2_floorplan.odb $(BASE_PINS)
 	then echo "check-floorplan-bad: the pin check passed a moved pin"; exit 1; \
 	else echo "check-floorplan-bad: the pin check failed on a moved pin, as it must"; fi
 
-check-bad-inputs: check-floorplan-bad
+check-bad-inputs: check-floorplan-bad frozen-except-bad
 
 # =============================================================================
 # Sign-off of the short outline
@@ -187,9 +187,21 @@ check-clocks-short: $(SHORT_OUT)/6_final.odb
 check-cells-short: $(SHORT_OUT)/6_final.odb
 	FLOW_CHECK_ODB=$< $(call RUN_SHORT,check_cells) scripts/cell_mix.tcl
 
+# The scan flops whose scan input the chain reorder reconnected, for the
+# configuration's [frozen] except list
+$(SHORT_OUT)/frozen_except.toml: $(SHORT_OUT)/6_final.odb scripts/frozen_except.py
+	python3 scripts/frozen_except.py $(BASE_OUT)/6_final.v $(SHORT_OUT)/6_final.v $@
+
+# The list must not come out of two equal netlists
+frozen-except-bad: $(BASE_OUT)/6_final.odb scripts/frozen_except.py
+	@mkdir -p $(SHORT_OUT)
+	@if python3 scripts/frozen_except.py $(BASE_OUT)/6_final.v $(BASE_OUT)/6_final.v $(SHORT_OUT)/frozen_except_bad.toml; \
+	then echo "frozen-except-bad: a list came out of two equal netlists"; exit 1; \
+	else echo "frozen-except-bad: no list from two equal netlists, as it must"; fi
+
 # Every check of the sign-off command on the short outline, the idle window's
 # power, and the project's own checks on its routed design
-signoff-short: $(SHORT_OUT)/6_final.gds
+signoff-short: $(SHORT_OUT)/6_final.gds $(SHORT_OUT)/frozen_except.toml
 	@status=0; \
 	signoff run $(SHORT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/short || status=1; \
 	signoff run $(SHORT_CONFIG) -j $(SIGNOFF_JOBS) --only power -D window=idle --out $(SIGNOFF_OUT)/short_idle || status=1; \

@@ -2,7 +2,8 @@
 # gdeflate_frontend_short.toml : sign-off configuration of the short outline
 # ============================================================================
 
-include = ["signoff/gdeflate_frontend.limits.toml", "signoff/gdeflate_frontend_short.power.toml"]
+include = ["signoff/gdeflate_frontend.limits.toml", "signoff/gdeflate_frontend_short.power.toml",
+           "build/flow/short/frozen_except.toml"]
 design  = "design.json"
 
 # clk_cfg is clk_core divided by two at the source, with aligned rising edges
@@ -140,10 +141,14 @@ reason = "state is only ever assigned the seven named codes 0 to 6, so the defau
 
 # The short outline places the base's final netlist again, and only buffers,
 # sizes and the order within each scan chain may change. The base's final
-# database is the start, since pin order is judged on a layout.
+# database is the start, since pin order is judged on a layout. The except
+# list is generated (scripts/frozen_except.py, make's frozen_except.toml of
+# the short outline) and included above: the scan flops whose scan input
+# alone was reconnected.
 [frozen]
-start = "build/flow/base/6_final.odb"
-keep  = ["logic", "pin_order"]
+start  = "build/flow/base/6_final.odb"
+keep   = ["logic", "pin_order"]
+reason = "the chains are ordered again for the short outline's placement, which reconnects the scan inputs of the flops listed; equiv proves the function with scan_en held at 0"
 
 # ----------------------------------------------------------------------------
 # Outline
