@@ -3,9 +3,8 @@
 # -----------------------------------------------------------------------------
 
 # The cells of one function share a footprint and pins in every threshold
-# flavour, so swapping a flavour needs no new routing. Moves that change a
-# footprint would need an incremental detailed route, which met over a
-# million violations in its first pass on this design.
+# flavour, so swapping a flavour needs no new routing. Hold misses left after
+# the swaps take delay cells, routed in incrementally.
 source flow/lib/open.tcl
 
 # =============================================================================
@@ -105,4 +104,58 @@ foreach name [path_cells [find_timing_paths -path_delay min -scenes fast -sort_b
 puts "eco: $slowed cells to $slowest for hold; fast hold WNS [corner_slack fast min] ps, slow setup WNS [corner_slack slow max] ps"
 
 report_stage 5_eco
+
+# =============================================================================
+# Hold delay cells
+# =============================================================================
+
+# An endpoint that still misses hold at the fast corner gets delay cells ahead
+# of it, up to three, while setup through it keeps eco_setup_margin. The new
+# cells are placed and routed in by an incremental round (eco_route.tcl), and
+# each round's nets are checked in a session of their own, which may send
+# them back for another round.
+proc hold_endpoints {} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -sort_by_slack \
+                      -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $path endpoint]
+        if {![get_property $pin is_port]} { lappend pins [get_full_name $pin] }
+    }
+    return $pins
+}
+
+set eco_hold_cell HB1xp67_ASAP7_75t_[lindex $vt_flavours 0]
+set endpoints [hold_endpoints]
+set added 0
+if {[llength $endpoints]} {
+    source flow/lib/eco_route.tcl
+    eco_route_begin
+    foreach name $endpoints {
+        for {set count 0} {$count < 3} {incr count} {
+            set pin [get_pins $name]
+            if {[get_property $pin slack_min] >= 0} break
+            incr added
+            insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin \
+                -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+            if {[get_property [get_pins $name] slack_max] < $eco_setup_margin} {
+                puts "eco: setup at $name under eco_setup_margin after its delay cell"
+                break
+            }
+        }
+    }
+    puts "eco: $added delay cells at [llength $endpoints] hold endpoints"
+    eco_route_finish 5_eco
+    report_stage 5_eco_hold
+}
 save_stage 5_eco
+
+for {set round 1} {$added && $round <= 3} {incr round} {
+    set ::env(FLOW_ECO_STEP) check
+    exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+        -log $out_dir/logs/5_eco_check$round.log flow/lib/eco_round.tcl >@ stdout 2>@ stderr
+    if {[file size $out_dir/5_eco.recheck] == 0} break
+    if {$round == 3} { error "eco: nets still in check markers after three rounds" }
+    set ::env(FLOW_ECO_STEP) route
+    exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+        -log $out_dir/logs/5_eco_route$round.log flow/lib/eco_round.tcl >@ stdout 2>@ stderr
+}
