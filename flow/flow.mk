@@ -35,6 +35,7 @@ export FLOW_RTL_FILES := $(RTL_FILES)
 export FLOW_LIB_DIR   := $(abspath $(LIB_DIR))
 
 .PHONY: synth floorplan global place tree cts route eco finish gds views check-floorplan check-scan check-clocks check-cells \
+        check-rtl-synth check-rtl-synth-bad \
         check-scan-bad check-clocks-bad check-cells-bad check-idle-bad check-bad-inputs picture clean-flow FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
@@ -256,7 +257,38 @@ check-idle-bad:
 	then echo "check-idle-bad: the idle power check passed reports of two layouts"; exit 1; \
 	else echo "check-idle-bad: the idle power check failed on reports of two layouts, as it must"; fi
 
-check-bad-inputs: check-scan-bad check-clocks-bad check-cells-bad check-idle-bad check-views-bad
+check-bad-inputs: check-scan-bad check-clocks-bad check-cells-bad check-idle-bad check-views-bad check-rtl-synth-bad
+
+# =============================================================================
+# RTL comparison of the synthesized netlist
+# =============================================================================
+
+# Sign-off's rtl check gives the routed netlist a verdict that changes with its
+# scan-input connections alone, while scan_en holds them out of the function
+# (runs 17 and 19). This target runs the same check on the synthesized
+# netlist, linked unplaced, and equiv carries that netlist to the routed one.
+# The bad input turns the netlist's first AND2 into an OR2.
+RTL_SYNTH_DIR := $(FLOW_OUT)/rtl_synth
+
+define rtl_synth_check
+	@mkdir -p $(RTL_SYNTH_DIR)
+	FLOW_NETLIST=$(1) FLOW_LINKED_ODB=$(RTL_SYNTH_DIR)/$(2).odb \
+	    $(call RUN_OPENROAD,$(RTL_SYNTH_DIR)/$(2).log) scripts/link_netlist.tcl
+	sed 's#^odb *= .*#odb   = "$(RTL_SYNTH_DIR)/$(2).odb"#' $(SIGNOFF_CONFIG) > $(RTL_SYNTH_DIR)/$(2).toml
+endef
+
+check-rtl-synth: $(FLOW_OUT)/1_synth.v $(LIB_STAMP)
+	$(call rtl_synth_check,$(FLOW_OUT)/1_synth.v,synth)
+	signoff run $(RTL_SYNTH_DIR)/synth.toml --only rtl -j 1 --out $(RTL_SYNTH_DIR)/synth_check
+
+check-rtl-synth-bad: $(FLOW_OUT)/1_synth.v $(LIB_STAMP)
+	@mkdir -p $(RTL_SYNTH_DIR)
+	sed '0,/ AND2x2_ASAP7_75t_L /s// OR2x2_ASAP7_75t_L /' $(FLOW_OUT)/1_synth.v > $(RTL_SYNTH_DIR)/bad.v
+	@! cmp -s $(FLOW_OUT)/1_synth.v $(RTL_SYNTH_DIR)/bad.v || { echo "check-rtl-synth-bad: no gate was changed"; exit 1; }
+	$(call rtl_synth_check,$(RTL_SYNTH_DIR)/bad.v,bad)
+	@if signoff run $(RTL_SYNTH_DIR)/bad.toml --only rtl -j 1 --out $(RTL_SYNTH_DIR)/bad_check; \
+	then echo "check-rtl-synth-bad: the rtl check passed a changed gate"; exit 1; \
+	else echo "check-rtl-synth-bad: the rtl check failed on a changed gate, as it must"; fi
 
 clean-flow:
 	rm -rf $(FLOW_OUT) $(SYNTH_DIR)
