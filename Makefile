@@ -81,22 +81,27 @@ power-sources-check: $(FLOW_OUT)/2_floorplan.odb
 # Every check of the sign-off command, then the idle window's power and the
 # project's own checks on the routed design. Each step runs whatever an
 # earlier one gave; the target fails if any did. SIGNOFF_RECORD=--record
-# renews runs/signoff.csv from the full run. SIGNOFF_OUTLINES=base leaves the
-# short outline out (it starts from the base's final netlist and takes as
-# long again).
+# renews runs/signoff.csv from the full run. The short outline starts from the
+# base's final netlist, so its layout runs while the base is being signed off
+# (two jobs; -k lets one outline go on when the other fails).
+# SIGNOFF_OUTLINES=base leaves the short outline out.
 SIGNOFF_RECORD   ?=
 SIGNOFF_OUTLINES ?= base short
 
-signoff: gds
+.PHONY: signoff-base
+
+signoff:
+	$(MAKE) --no-print-directory -k -j2 signoff-base $(if $(filter short,$(SIGNOFF_OUTLINES)),signoff-short)
+
+signoff-base: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/full || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only power -D window=idle --out $(SIGNOFF_OUT)/idle || status=1; \
 	python3 scripts/idle_power.py $(SIGNOFF_OUT)/full/report.json $(SIGNOFF_OUT)/idle/report.json || status=1; \
-	for check in views check-views check-scan check-clocks check-cells check-bad-inputs \
-	             $(if $(filter short,$(SIGNOFF_OUTLINES)),signoff-short); do \
+	for check in views check-views check-scan check-clocks check-cells check-rtl-synth check-bad-inputs; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "make signoff: a step failed, see above"; fi; exit $$status
+	if [ $$status -ne 0 ]; then echo "make signoff-base: a step failed, see above"; fi; exit $$status
 
 # =============================================================================
 # Continuous integration
