@@ -5,8 +5,15 @@
 # The short outline is not synthesized: it places the base's final netlist
 # again, through the short-* targets of a base run. A run with OUTLINE=short
 # would synthesize it afresh into the same folder.
+# OUTLINE=short serves only the view targets, on a short database that exists
+VIEW_GOALS := views check-views check-views-bad
 ifeq ($(OUTLINE),short)
-$(error OUTLINE=short: the short outline is built from the base's final netlist by make short-gds or make signoff-short)
+ifneq ($(filter-out $(VIEW_GOALS),$(or $(MAKECMDGOALS),all)),)
+$(error OUTLINE=short: the short outline is built from the base's final netlist by make short-gds or make signoff-short; OUTLINE=short serves only $(VIEW_GOALS))
+endif
+ifneq ($(words $(wildcard $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds)),2)
+$(error OUTLINE=short: no $(FLOW_OUT)/6_final.odb; run make short-gds first)
+endif
 endif
 
 BASE_OUT     := $(FLOW_ROOT)/base
@@ -20,7 +27,8 @@ RUN_SHORT     = $(SHORT_ENV) $(call RUN_OPENROAD,$(SHORT_OUT)/logs/$(1).log)
 
 .PHONY: short-floorplan short-global short-place short-tree short-cts short-route short-eco short-finish short-gds \
         signoff-short power-sources-short power-sources-short-check check-floorplan-short check-pins-short \
-        check-floorplan-bad check-scan-short check-clocks-short check-cells-short frozen-except-bad
+        check-floorplan-bad check-scan-short check-clocks-short check-cells-short frozen-except-bad \
+        views-short check-views-short
 
 short-floorplan: $(SHORT_OUT)/2_floorplan.odb
 short-global:    $(SHORT_OUT)/3_global.odb
@@ -188,6 +196,16 @@ check-clocks-short: $(SHORT_OUT)/6_final.odb
 check-cells-short: $(SHORT_OUT)/6_final.odb
 	FLOW_CHECK_ODB=$< $(call RUN_SHORT,check_cells) scripts/cell_mix.tcl
 
+# Hand-off views of the short outline: views.mk's rules with OUTLINE=short,
+# which never remake the short database (-o) from the base's stage rules
+SHORT_KEEP := -o $(SHORT_OUT)/6_final.odb -o $(SHORT_OUT)/6_final.gds
+
+views-short: $(SHORT_OUT)/6_final.gds
+	$(MAKE) --no-print-directory OUTLINE=short $(SHORT_KEEP) views
+
+check-views-short: views-short
+	$(MAKE) --no-print-directory OUTLINE=short $(SHORT_KEEP) check-views check-views-bad
+
 # The scan flops whose scan input the chain reorder reconnected, for the
 # configuration's [frozen] except list
 $(SHORT_OUT)/frozen_except.toml: $(SHORT_OUT)/6_final.odb scripts/frozen_except.py
@@ -207,7 +225,8 @@ signoff-short: $(SHORT_OUT)/6_final.gds $(SHORT_OUT)/frozen_except.toml
 	signoff run $(SHORT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/short || status=1; \
 	signoff run $(SHORT_CONFIG) -j $(SIGNOFF_JOBS) --only power -D window=idle --out $(SIGNOFF_OUT)/short_idle || status=1; \
 	python3 scripts/idle_power.py $(SIGNOFF_OUT)/short/report.json $(SIGNOFF_OUT)/short_idle/report.json || status=1; \
-	for check in power-sources-short-check check-floorplan-short check-scan-short check-clocks-short check-cells-short; do \
+	for check in power-sources-short-check check-floorplan-short check-scan-short check-clocks-short check-cells-short \
+	             check-views-short; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff-short: a step failed, see above"; fi; exit $$status
