@@ -79,3 +79,67 @@ Bench runs are named by their plusargs.
    R19    minor     A second ``START`` accepted before the core has   ``STATUS.busy`` includes a start still pending    Bench ``test=control``: ``START`` while busy
                     acknowledged the first starts two tiles           in the handshake, and such a write gets SLVERR
    =====  ========  ================================================  ================================================  ===========================================
+
+2. Reset tests
+==============
+
+The bench runs below test the resets of section 6.2 of the specification. Every
+minimum-length reset is held for 16 ``clk_core`` cycles (20 ns), from the
+bench's ``RESET_CFG_CYCLES`` of 8, so that exactly 8 ``clk_cfg`` edges see the
+pin low. During every reset the bench checks that ``s_axis_tready`` and
+``m_sym_valid`` are 0 from the fourth ``clk_core`` edge of a core reset, that
+every AXI4-Lite ready and valid output is 0 from the fourth ``clk_cfg`` edge of a
+cfg reset, and that ``irq`` and ``idle`` are 0 once the reset has reached
+``clk_cfg``.
+
+.. table:: Reset tests
+
+   ==============================  ==============================  ===================================================================
+   Item                            Bench run                       Checks
+   ==============================  ==============================  ===================================================================
+   Core reset alone, mid-traffic   ``test=reset_core``,            Reset after a third of a tile's symbol beats, long and minimum,
+                                   ``test=reset_random``           with random ready. ``STATUS`` reads core in reset, counters read 0
+                                                                   and ``START`` gets SLVERR during the reset. No beat of the
+                                                                   abandoned tile follows, and the next tile decodes exactly
+   Cfg reset alone, mid-traffic    ``test=reset_cfg``,             Minimum reset after two symbol beats. A read offered during the
+                                   ``test=reset_random``,          reset returns ``CONTROL`` at 0, and the tile runs to its end and
+                                   ``test=reset_start``            is recorded. A register access or ``START`` in flight at the reset
+                                                                   ends, and the next tile decodes exactly
+   First cycle after release       ``test=reset_sweep``,           A read offered in the first ``clk_cfg`` cycle after release
+                                   ``test=reset_random``,          returns ``CONTROL`` at 0 (cfg or both), ``ID`` (both) or
+                                   ``test=reset_core``,            ``STATUS.busy`` at 0 (core alone). After a core reset, a beat
+                                   ``test=reset_cfg``              offered on ``s_axis`` in the first cycle is taken by the fourth
+                                                                   ``clk_core`` edge. The start sweep also writes ``START`` in the
+                                                                   first cycle after release
+   Minimum length, each alone and  ``test=reset_sweep``,           Reset values of every register and the counters, then a tile
+   both together                   ``test=reset_random``           against the model. ``test=reset_random`` resets a random domain
+                                                                   at a random cycle of a tile in each of 40 rounds
+   Random start state              All six reset runs              Registers start random (``+verilator+rand+reset+2`` in the
+                                                                   sign-off build, own seed for each run) and the inputs are random
+                                                                   for 24 ``clk_cfg`` cycles. The first resets are of minimum
+                                                                   length, core first (``test=reset_core``), cfg first
+                                                                   (``test=reset_cfg``), both together (``test=reset_start``,
+                                                                   ``test=reset_done``, ``test=reset_sweep``) or in a drawn order
+                                                                   (``test=reset_random``). No symbol beat may follow the core
+                                                                   release, and the ``ID`` read in the first cycle after the last
+                                                                   release and every reset value are checked
+   Start transfer, every cycle     ``test=reset_sweep``,           Assertion at every ``clk_core`` cycle from 16 before to 12 after
+                                   ``test=reset_start``            the ``START`` request, so release from the request to 28 after, for
+                                                                   each reset alone and both. A start accepted after release runs,
+                                                                   one accepted before a core release never runs, and across a cfg
+                                                                   reset alone a start runs whole or not at all
+   Completion transfer, every      ``test=reset_sweep``,           Assertion at every ``clk_core`` cycle from 4 before (30 for cfg
+   cycle                           ``test=reset_done``             alone) to 16 after the marker is released, for each reset alone
+                                                                   and both. A cfg reset drops a completion before its release and
+                                                                   records one more than 10 ``clk_core`` cycles after it. A core
+                                                                   reset alone keeps the record from one offset on
+   ==============================  ==============================  ===================================================================
+
+Register contents are random only at power-up, one draw for the seed of each
+run. The later minimum-length resets start from the state left by the preceding
+tile. For a core reset, alone or with the cfg reset, only the assertion is swept
+across the completion transfer. The reset clears the core end of that transfer
+and no tile can end while it is asserted, so no completion is in flight at the
+release. ``make xcheck`` applies both resets together at the minimum length from
+unknown register values in four-state simulation and checks that no control
+output is unknown after them.

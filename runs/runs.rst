@@ -57,4 +57,6 @@ under the run's number.
    14   b31ecd6      short    4_cts     +0.7       0         +8.0      .      .         From the base's final netlist of run 16
    14   b31ecd6      short    5_global  +11.8      0         +8.0      0      .         After repair; legalization clean
    13   b31ecd6      base     5_eco     -49.0      .         -6.9      .      0         8 hold buffers routed in; before the swaps
+   17   b31ecd6      base     3_global  .          .         .         .      .         rtl check fails from chain stitching on
+   18   83054e4      base     5_eco     +24.1      0         +0.1      .      0         3 hold delay cells after the swaps
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================
