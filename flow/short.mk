@@ -5,11 +5,12 @@
 # The short outline is not synthesized: it places the base's final netlist
 # again, through the short-* targets of a base run. A run with OUTLINE=short
 # would synthesize it afresh into the same folder.
-# OUTLINE=short serves only the view targets, on a short database that exists
-VIEW_GOALS := views check-views check-views-bad
+# OUTLINE=short serves only the view and picture targets, on a short database
+# that exists
+SHORT_GOALS := views check-views check-views-bad picture
 ifeq ($(OUTLINE),short)
-ifneq ($(filter-out $(VIEW_GOALS),$(or $(MAKECMDGOALS),all)),)
-$(error OUTLINE=short: the short outline is built from the base's final netlist by make short-gds or make signoff-short; OUTLINE=short serves only $(VIEW_GOALS))
+ifneq ($(filter-out $(SHORT_GOALS),$(or $(MAKECMDGOALS),all)),)
+$(error OUTLINE=short: the short outline is built from the base's final netlist by make short-gds or make signoff-short; OUTLINE=short serves only $(SHORT_GOALS))
 endif
 ifneq ($(words $(wildcard $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds)),2)
 $(error OUTLINE=short: no $(FLOW_OUT)/6_final.odb; run make short-gds first)
@@ -28,7 +29,7 @@ RUN_SHORT     = $(SHORT_ENV) $(call RUN_OPENROAD,$(SHORT_OUT)/logs/$(1).log)
 .PHONY: short-floorplan short-global short-place short-tree short-cts short-route short-eco short-finish short-gds \
         signoff-short power-sources-short power-sources-short-check check-floorplan-short check-pins-short \
         check-floorplan-bad check-scan-short check-clocks-short check-cells-short frozen-except-bad \
-        views-short check-views-short
+        views-short check-views-short picture-short
 
 short-floorplan: $(SHORT_OUT)/2_floorplan.odb
 short-global:    $(SHORT_OUT)/3_global.odb
@@ -205,6 +206,9 @@ views-short: $(SHORT_OUT)/6_final.gds
 
 check-views-short: views-short
 	$(MAKE) --no-print-directory OUTLINE=short $(SHORT_KEEP) check-views check-views-bad
+
+picture-short: $(SHORT_OUT)/6_final.gds
+	$(MAKE) --no-print-directory OUTLINE=short $(SHORT_KEEP) PICTURE_STAGE=6_final picture
 
 # The scan flops whose scan input the chain reorder reconnected, for the
 # configuration's [frozen] except list

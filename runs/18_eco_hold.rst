@@ -61,6 +61,5 @@ whole stage took 7 minutes.
 3. Not Run
 ==========
 
-Fill, GDS and the other checks were not run on this database. The base run of
-this session (record 19) was started before the change, so its ECO stage still
-swaps flavours only.
+Fill, GDS and the other checks were not run on this database. The stage's
+first use in a full build, with fill, GDS and the whole sign-off, is run 19.
