@@ -3,8 +3,8 @@
 # -----------------------------------------------------------------------------
 
 # The cells of one function share a footprint and pins in every threshold
-# flavour, so swapping a flavour needs no new routing. Hold misses left after
-# the swaps take delay cells, routed in incrementally.
+# flavour, so swapping a flavour needs no new routing. Hold misses and slew
+# over the limit left after the swaps take new cells, routed in incrementally.
 source flow/lib/open.tcl
 
 # =============================================================================
@@ -106,14 +106,22 @@ puts "eco: $slowed cells to $slowest for hold; fast hold WNS [corner_slack fast 
 report_stage 5_eco
 
 # =============================================================================
-# Hold delay cells
+# Hold delay cells and slew buffers
 # =============================================================================
 
 # An endpoint that still misses hold at the fast corner gets delay cells ahead
-# of it, up to three, while setup through it keeps eco_setup_margin. The new
-# cells are placed and routed in by an incremental round (eco_route.tcl), and
-# each round's nets are checked in a session of their own, which may send
-# them back for another round.
+# of it, up to three, while setup through it keeps eco_setup_margin. A pin
+# whose extracted slew at the slow corner passes eco_slew_limit gets a buffer
+# halfway along the wire from its driver: the repair at global routing reads
+# long wires a little fast, and one scan input 144 um from its port buffer
+# read 323 ps against 320 (run 19). The flow's extraction equals sign-off's,
+# so the limit keeps only a small margin under the specification's 320 ps for
+# the new wires' coupling to their neighbours. The new cells are placed and routed in by
+# an incremental round (eco_route.tcl), and each round's nets are checked in a
+# session of their own, which may send them back for another round.
+set eco_slew_limit 316
+set eco_slew_cell  BUFx4_ASAP7_75t_[lindex $vt_flavours 0]
+
 proc hold_endpoints {} {
     set pins {}
     foreach path [find_timing_paths -path_delay min -scenes fast -sort_by_slack \
@@ -124,10 +132,51 @@ proc hold_endpoints {} {
     return $pins
 }
 
+# Input pins of signal nets over the limit, worst first. Clock pins are the
+# clock leaves' concern above.
+proc slew_pins {limit} {
+    set found {}
+    foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $limit || [get_property $pin is_clock]} continue
+        lappend found [list [get_full_name $pin] $slew]
+    }
+    return [lmap entry [lsort -real -decreasing -index 1 $found] { lindex $entry 0 }]
+}
+
+# Centre of a cell pin's instance, or of a port's pin shape, in um
+proc pin_centre {object is_port} {
+    set block [ord::get_db_block]
+    if {$is_port} {
+        set bbox [[$block findBTerm [get_full_name $object]] getBBox]
+    } else {
+        set bbox [[sta::sta_to_db_inst [get_cells -of_objects $object]] getBBox]
+    }
+    return [list [ord::dbu_to_microns [expr {([$bbox xMin] + [$bbox xMax]) / 2}]] \
+                 [ord::dbu_to_microns [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]]
+}
+
+proc midway_buffer {name cell index} {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver ne ""} {
+        lassign [pin_centre $driver 0] x1 y1
+    } else {
+        lassign [pin_centre [lindex [get_ports -of_objects $net] 0] 1] x1 y1
+    }
+    lassign [pin_centre $pin 0] x2 y2
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+        -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    puts [format "eco: slew buffer at %s, %.1f um from its driver" $name [expr {abs($x2 - $x1) + abs($y2 - $y1)}]]
+}
+
 set eco_hold_cell HB1xp67_ASAP7_75t_[lindex $vt_flavours 0]
 set endpoints [hold_endpoints]
+set slewed [slew_pins $eco_slew_limit]
+puts "eco: [llength $endpoints] hold endpoints, [llength $slewed] pins over $eco_slew_limit ps of slew"
 set added 0
-if {[llength $endpoints]} {
+if {[llength $endpoints] || [llength $slewed]} {
     source flow/lib/eco_route.tcl
     eco_route_begin
     foreach name $endpoints {
@@ -144,6 +193,11 @@ if {[llength $endpoints]} {
         }
     }
     puts "eco: $added delay cells at [llength $endpoints] hold endpoints"
+    set index 0
+    foreach name $slewed {
+        midway_buffer $name $eco_slew_cell [incr index]
+        incr added
+    }
     eco_route_finish 5_eco
     report_stage 5_eco_hold
 }
