@@ -81,17 +81,20 @@ power-sources-check: $(FLOW_OUT)/2_floorplan.odb
 # Every check of the sign-off command, then the idle window's power and the
 # project's own checks on the routed design. Each step runs whatever an
 # earlier one gave; the target fails if any did. SIGNOFF_RECORD=--record
-# renews runs/signoff.csv from the full run. The short outline starts from the
-# base's final netlist, so its layout runs while the base is being signed off
-# (two jobs; -k lets one outline go on when the other fails).
-# SIGNOFF_OUTLINES=base leaves the short outline out.
-SIGNOFF_RECORD   ?=
-SIGNOFF_OUTLINES ?= base short
+# renews runs/signoff.csv from the full run. SIGNOFF_OUTLINES=base leaves the
+# short outline out. The short outline starts from the base's final netlist,
+# and SIGNOFF_OUTLINE_JOBS=2 lays it out while the base is being signed off.
+# One after the other is the default: side by side, the short outline's
+# detailed route (28.5 GB) was killed for memory on a 47 GB machine (run 19).
+SIGNOFF_RECORD       ?=
+SIGNOFF_OUTLINES     ?= base short
+SIGNOFF_OUTLINE_JOBS ?= 1
 
 .PHONY: signoff-base
 
 signoff:
-	$(MAKE) --no-print-directory -k -j2 signoff-base $(if $(filter short,$(SIGNOFF_OUTLINES)),signoff-short)
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_OUTLINE_JOBS) signoff-base \
+	    $(if $(filter short,$(SIGNOFF_OUTLINES)),signoff-short)
 
 signoff-base: gds
 	@status=0; \
