@@ -59,4 +59,14 @@ under the run's number.
    13   b31ecd6      base     5_eco     -49.0      .         -6.9      .      0         8 hold buffers routed in; before the swaps
    17   b31ecd6      base     3_global  .          .         .         .      .         rtl check fails from chain stitching on
    18   83054e4      base     5_eco     +24.1      0         +0.1      .      0         3 hold delay cells after the swaps
+   19   0c63d6a      base     3_place   +70.2      0         -13.9     .      .         Clean clone, one make signoff, 12 threads
+   19   0c63d6a      base     5_global  +2.7       0         +8.0      0      .         After repair; hold on the scaled values
+   19   0c63d6a      base     6_final   +17.6      0         +0.4      0      0         Extracted: +9.7 before the ECO
+   19   0c63d6a      base     signoff   +17.6      0         +0.4      0      0         27 checks pass; slew 1 pin; rtl open
+   19   0c63d6a      short    3_place   +66.9      0         -13.5     .      .         From the base's final netlist
+   19   0c63d6a      short    5_global  +9.1       0         +8.0      0      .         After repair; legalization clean
+   19   0c63d6a      short    5_route   .          .         .         .      .         Detailed route killed for memory
+   20   57b3175      base     6_final   +17.6      0         +0.4      0      0         Slew buffer in the ECO on run 19
+   20   57b3175      base     signoff   +17.6      0         +0.4      0      0         SIGNOFF OPEN: 28 pass, rtl tool row
+   20   129c5ab      base     3_global  .          .         .         .      .         CI passed, 16 min 23 s on 3 cores
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

@@ -5,16 +5,16 @@ gdeflate_frontend,bench_load_end_ns,9331.9
 gdeflate_frontend,bench_load_start_ns,6903.1
 gdeflate_frontend,bench_symbols_per_cycle,7.9983
 gdeflate_frontend,bench_tile_symbols_per_cycle,6.163
-gdeflate_frontend,cell_area_um2,12263.5
+gdeflate_frontend,cell_area_um2,12268.7
 gdeflate_frontend,core_area_um2,33034.2
 gdeflate_frontend,die_area_um2,33872.8
 gdeflate_frontend,excepted_endpoints,8
 gdeflate_frontend,exceptions,9
-gdeflate_frontend,hold_slack_ns,-0.0041
+gdeflate_frontend,hold_slack_ns,0.000385
 gdeflate_frontend,max_delays_ns,3.75
 gdeflate_frontend,period_ns,1.25
-gdeflate_frontend,power_mw,77.6786
-gdeflate_frontend,setup_slack_ns,0.024112
+gdeflate_frontend,power_mw,77.6881
+gdeflate_frontend,setup_slack_ns,0.017568
 gdeflate_frontend,synth_cells,72091
 gdeflate_frontend,timed_endpoints,82309
-gdeflate_frontend,wire_length_um,581989
+gdeflate_frontend,wire_length_um,582147
