@@ -30,9 +30,10 @@ are listed below.
    Die (um)            260.28 x 130.14      260.28 x 120.96      flow settings; runs 10 and 11
    Core inset (um)     1.08                 1.08                 flow settings
    Utilization         42.7% at floorplan   46.8% at floorplan   runs 08 and 11
-   Cell area (um2)     12,261.6 routed      not yet measured     run 16
-   Placed cells        76,084               not yet measured     run 16
-   Sign-off            not signed off       not signed off       README, runs 11 and 16
+   Cell area (um2)     12,266.9 routed      12,210.4 routed      runs 20 and 21
+   Placed cells        76,144               75,501               runs 20 and 21
+   Sign-off            SIGNOFF OPEN         SIGNOFF FAIL (IR     runs 20 and 21, README
+                                            drop on VSS)
    ==================  ===================  ===================  ==============================
 
 Figures in this document name the run that measured them. A figure that no run
@@ -102,10 +103,14 @@ as the functional ports that the tester drives and strobes.
 ``m_sym_ready``, ``s_axil_bready`` and ``s_axil_rready`` drive the load
 enables of their output registers directly, because a ready seen a cycle late
 would lose or repeat a transfer. Every output is driven by a register beside
-its pin. The sign-off skew at the port registers was 41.7 ps against a limit of
-62.5 ps (run 16). The specification's own window of 30 ps around the clock's
-mean is missed by nine control registers of the output cone, up to +38.3 ps at
-the slow corner and +34.2 ps at the fast corner (run 16).
+its pin. The sign-off skew at the port registers was 39.4 ps against a limit of
+62.5 ps in the base outline (run 20) and 35.2 ps in the short outline (run 21).
+The specification's own window of 30 ps around the clock's mean is missed by
+nine control registers of the output cone in the base outline, up to +39.5 ps
+at the slow corner and +33.7 ps at the fast corner (run 20), and by
+283 registers at the slow corner in the short outline (281 ``s_axis`` skid
+registers up to +35.3 ps and two ``s_axil`` ready registers down to -38.7 ps)
+and one at the fast corner (run 21).
 
 3. Clocks
 =========
@@ -118,19 +123,23 @@ block's insertion delay below.
 
 .. table:: Clocks
 
-   =====================  ================  ================  ===========================
-   Figure                 clk_core          clk_cfg           Source
-   =====================  ================  ================  ===========================
-   Period in mode func    1.25 ns           2.5 ns            constraints
-   Period in mode shift   10 ns             10 ns             constraints
-   Insertion, SS          368.9 ps          380.3 ps          run 16, extracted
-   Insertion, FF          213.7 ps          247.2 ps          run 16, extracted
-   =====================  ================  ================  ===========================
+   ===========================  ================  ================  ===========================
+   Figure                       clk_core          clk_cfg           Source
+   ===========================  ================  ================  ===========================
+   Period in mode func          1.25 ns           2.5 ns            constraints
+   Period in mode shift         10 ns             10 ns             constraints
+   Insertion, SS, base          368.4 ps          333.7 ps          run 20, extracted
+   Insertion, FF, base          213.4 ps          221.3 ps          run 20, extracted
+   Insertion, SS, short         385.9 ps          351.9 ps          run 21, extracted
+   Insertion, FF, short         223.1 ps          228.5 ps          run 21, extracted
+   ===========================  ================  ================  ===========================
 
 Insertion is the mean arrival at the registers from the clock pin. The worst
-clock-pin slew was 50.83 ps at the typical corner, against the specification's
-60 ps (run 16). ``clk_cfg`` arrives 33.5 ps after ``clk_core`` at the fast
-corner, which costs hold on the paths into ``clk_cfg`` (run 16).
+clock-pin slew at the typical corner was 50.71 ps in the base outline (run 20)
+and 44.68 ps in the short outline (run 21), against the specification's
+60 ps. In the base outline ``clk_cfg`` arrives 34.7 ps before ``clk_core`` at
+the slow corner and 7.9 ps after it at the fast corner (run 20). The top
+balances its clock network against these figures of the outline it places.
 
 4. Resets
 =========
@@ -179,13 +188,18 @@ arrangement needs the figure measured again.
                                                 most        analysis
    =====  ==========  ==========  ============  ==========  ===============================
 
+In the short outline the ``VSS`` strap at y = 124.2 um falls outside the die,
+so the north 18.4 um of the block has no ``VSS`` source of its own.
+
 The specification's limit of 2% static IR drop per rail is the block's share
 of the chip's budget. It covers the drop from the M8 crossings to the cells,
 and the drops of the levels add, so the top must hold its own drop down to the
-M8 straps within the chip's budget less 2%. The block's drop was 1.35% on
-``VDD`` and 1.52% on ``VSS`` (run 16), with 4 mW in each 64x256 macro, 2 mW in
-each 128x64 macro and 0.5 mW in the 64x21 macro. Full-load power was 77.68 mW
-at the typical corner, 53.99 mW of it in the SRAMs (run 16). The SRAM part
+M8 straps within the chip's budget less 2%. The block's drop was 1.34% on
+``VDD`` and 1.52% on ``VSS`` in the base outline (run 20) and 1.35% on ``VDD`` and 2.11% on ``VSS``, over the
+limit (run 21) in the
+short outline (run 21), with 4 mW in each 64x256 macro, 2 mW in each 128x64
+macro and 0.5 mW in the 64x21 macro. Full-load power was 77.69 mW at the
+typical corner, 53.99 mW of it in the SRAMs (run 20). The SRAM part
 rests on the typical-only SRAM models and is an estimate.
 
 6. Scan
@@ -202,17 +216,18 @@ for each flop in it.
    ========================  ======================================  ================
    Figure                    Value                                   Source
    ========================  ======================================  ================
-   Chains                    16                                      run 16
-   Scan flops                15,575                                  run 16
-   Chains on clk_core        15, of 1,034 or 1,035 flops             run 16
-   Chains on clk_cfg         1, of 55 flops                          run 16
+   Chains                    16                                      run 20
+   Scan flops                15,575                                  run 20
+   Chains on clk_core        15, of 1,034 or 1,035 flops             run 20
+   Chains on clk_cfg         1, of 55 flops                          run 20
    Shift clock               both clocks at 10 ns, ``scan_en`` 1     constraints
-   Shift cycles to flush     1,099, the longest chain and 64 more    run 16
+   Shift cycles to flush     1,099, the longest chain and 64 more    run 20
    ========================  ======================================  ================
 
 After the clock tree the chains are reordered by clock leaf, which keeps each
 chain's flops and ports. The shift simulation passed through every chain on
-the routed netlist in runs 08, 10 and 16.
+the routed netlist in runs 08, 10, 16 and 20, and in the short outline in
+run 21.
 
 7. Shorter outline
 ==================
@@ -239,9 +254,15 @@ boundary are listed below.
    Targets                      unchanged
    ===========================  ====================================================
 
-The short outline has been taken to global routing, where legalization after
-the repair failed (run 11). Its timing, insertion delay, IR drop and power are
-not yet measured on a routed design.
+The short outline was routed and signed off in run 21, placed again from the
+base's final netlist of run 19. Its netlist keeps the base's logic and pin
+order (sign-off's ``[frozen]`` check, with the scan inputs that the chain
+reorder reconnects listed as exceptions) and is proved equivalent to the
+base's synthesized netlist. Setup, hold, slew, clocks, routing, DRC and LVS
+pass. Its static IR drop on ``VSS`` is 2.11% at the code-length SRAM, over
+the 2% share (section 5), and stays open: the worst point, on the SRAM, lies
+8.8 um below the north edge, and the top's last ``VSS`` strap inside the short
+die lies at y = 102.6 um.
 
 8. Views
 ========

@@ -3,9 +3,9 @@
    10_signoff_base.rst : clean make signoff of the base outline
    ===========================================================================
 
-=============================================
+==============================================
 Run 10, Clean Build and Sign-off, Base Outline
-=============================================
+==============================================
 
 1. Run
 ======
@@ -67,44 +67,44 @@ was a pending row written for run 08 under which nothing fails any more.
 
 .. table:: Checks of run 10
 
-   =============  ======  ===================================================================
-   Check          Result  Figure, or class and likely cause of the miss
-   =============  ======  ===================================================================
-   design, bench, PASS    bench ``bench_symbols_per_cycle`` 7.9983; coverage 99.6% of lines
-   coverage,              and of branches; mutants 100%; gate-level runs on the routed
-   mutants,               netlist; routed netlist equal to the synthesized one; the two
-   gatesim, equiv         resets synchronized
+   ===============  ======  ===================================================================
+   Check            Result  Figure, or class and likely cause of the miss
+   ===============  ======  ===================================================================
+   design, bench,   PASS    bench ``bench_symbols_per_cycle`` 7.9983; coverage 99.6% of lines
+   coverage,                and of branches; mutants 100%; gate-level runs on the routed
+   mutants,                 netlist; routed netlist equal to the synthesized one; the two
+   gatesim, equiv           resets synchronized
    crossings
-   size,          PASS    76,625 placed cells; 12,223.9 um2 of cells
+   size,            PASS    76,625 placed cells; 12,223.9 um2 of cells
    placement
-   structure      PASS    29 constant outputs and 37 unread inputs, each listed with its reason
-   macros, grid   PASS
-   routing        PASS    0 violations, 0 opens, 0 shorts (the pending row for run 08's 7
-                          spacing violations was stale)
-   drc, lvs       PASS    lvs traced: the kit has no LVS deck, and the fakeram cells are black
-                          boxes taken as their LEF pins
-   antenna        N/A     the kit has no antenna rules
-   power          PASS    77.85 mW over the full-load window at TT, 53.99 mW of it in the SRAMs
-   ir             PASS    1.35% on VDD at a slot-1 decode table, 1.51% on VSS at the
-                          code-length SRAM, against 2%
-   parasitics,    PASS
+   structure        PASS    29 constant outputs and 37 unread inputs, each listed with its reason
+   macros, grid     PASS
+   routing          PASS    0 violations, 0 opens, 0 shorts (the pending row for run 08's 7
+                            spacing violations was stale)
+   drc, lvs         PASS    lvs traced: the kit has no LVS deck, and the fakeram cells are black
+                            boxes taken as their LEF pins
+   antenna          N/A     the kit has no antenna rules
+   power            PASS    77.85 mW over the full-load window at TT, 53.99 mW of it in the SRAMs
+   ir               PASS    1.35% on VDD at a slot-1 decode table, 1.51% on VSS at the
+                            code-length SRAM, against 2%
+   parasitics,      PASS
    corners
-   electrical     PASS    worst slew 0.306 ns against 0.32 ns; no capacitance miss
-   clocks         PASS    clock-pin slew 52.96 ps at TT against 60; port skew 42.3 ps at SS
-                          against 62.5; latency 397.5 ps; skew 121.3 ps
-   slack          miss    setup met in both modes at every corner (+10.2 ps at SS in
-                          ``func``); hold in ``func`` and ``shift`` at FF -4.0 ps on 2 of
-                          32,784 endpoints, ``copy_address[1]`` QN straight to a scan input of
-                          slot 2. Class: hold on a scan link. Likely cause: hold was repaired
-                          on estimated wires (+5.0 ps) and came out 9.8 ps lower extracted.
-   rtl            open    6 outputs, 1,207 register next states and 7 SRAM inputs differ from
-                          the RTL, as in run 08; cause not found
-   sdc,           PASS
+   electrical       PASS    worst slew 0.306 ns against 0.32 ns; no capacitance miss
+   clocks           PASS    clock-pin slew 52.96 ps at TT against 60; port skew 42.3 ps at SS
+                            against 62.5; latency 397.5 ps; skew 121.3 ps
+   slack            miss    setup met in both modes at every corner (+10.2 ps at SS in
+                            ``func``); hold in ``func`` and ``shift`` at FF -4.0 ps on 2 of
+                            32,784 endpoints, ``copy_address[1]`` QN straight to a scan input of
+                            slot 2. Class: hold on a scan link. Likely cause: hold was repaired
+                            on estimated wires (+5.0 ps) and came out 9.8 ps lower extracted.
+   rtl              open    6 outputs, 1,207 register next states and 7 SRAM inputs differ from
+                            the RTL, as in run 08; cause not found
+   sdc,             PASS
    constrained,
    exceptions
-   goals, faults  PASS
-   record         PASS    ``runs/signoff.csv`` written by this run (its pending row was stale)
-   =============  ======  ===================================================================
+   goals, faults    PASS
+   record           PASS    ``runs/signoff.csv`` written by this run (its pending row was stale)
+   ===============  ======  ===================================================================
 
 Figures of the run: wire length 568,031 um, 897,625 vias, utilization 45.9%
 of the free core (the sign-off figure with the macros is 56.9%), standard-cell

@@ -69,4 +69,7 @@ under the run's number.
    20   57b3175      base     6_final   +17.6      0         +0.4      0      0         Slew buffer in the ECO on run 19
    20   57b3175      base     signoff   +17.6      0         +0.4      0      0         SIGNOFF OPEN: 28 pass, rtl tool row
    20   129c5ab      base     3_global  .          .         .         .      .         CI passed, 16 min 23 s on 3 cores
+   21   57b3175      short    6_final   +12.3      0         +1.1      0      0         Route resumed on run 19; +4.3 before ECO
+   21   57b3175      short    signoff   +12.3      0         +1.3      0      0         27 checks pass; IR VSS 2.11%; rtl open
+   21   5c9a9be      base     3_global  .          .         .         .      .         CI passed, 25 min 55 s on 3 cores
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

@@ -6,99 +6,161 @@ tile's bitstream split across 32 lanes. The block decodes the Deflate block
 headers, builds the Huffman tables of each block and delivers up to eight
 symbols a cycle to the LZ77 back end. Software starts tiles and reads status and
 counters over AXI4-Lite. It is one flat level in ASAP7 at 800 MHz, with
-`SLOTS = 8` lanes served each cycle and 12 SRAM macros.
+`SLOTS = 8` lanes served each cycle and 12 SRAM macros, delivered in two
+outlines: the base outline (260.28 x 130.14 um) and the short outline
+(260.28 x 120.96 um), which gives up a strip at the north edge.
 
 ![Routed base outline](runs/figures/route_base.png)
 
-The picture shows the routed base outline of run 16 (`make picture PICTURE_STAGE=6_final`) by cell class: SRAM macros
-(dark), flops (green), logic (blue), buffers (orange), clock gates (magenta) and
-clock buffers.
+![Routed short outline](runs/figures/route_short.png)
+
+The pictures show the final databases of run 20 (base, `make picture
+PICTURE_STAGE=6_final`) and run 21 (short, the script of `make picture-short`)
+by cell class: SRAM macros (dark), flops (green), logic (blue), buffers
+(orange), clock gates (magenta) and clock buffers.
+
+## Release 1.0 (candidate, not tagged)
+
+Release 1.0 needs one `make signoff` of both outlines from a clean checkout
+at one commit. That has not happened yet, so no commit is tagged `v1.0`. The
+figures below come from three runs (records in `runs/`):
+
+- Run 19: one `make signoff` of both outlines from a clean clone of
+  `0c63d6a`, on twelve threads, with no change to the clone while it ran.
+  The base outline failed sign-off on the slew of one pin, and the short
+  outline's detailed route was killed for memory.
+- Run 20: the ECO stage's slew buffer (`57b3175`). `make` restarted the base
+  at the ECO stage on a copy of run 19's routed database, since every earlier
+  stage's content stamp matched, and ran `make signoff SIGNOFF_OUTLINES=base`.
+- Run 21: the short outline at `57b3175`, restarted at its route stage on a
+  copy of run 19's products, and its sign-off (`make signoff-short`, whose
+  own checks were then run one by one: see record 21).
+
+Signed off: neither outline gives `SIGNOFF PASS`.
+
+- Base outline (run 20): `SIGNOFF OPEN`. 28 checks pass; the one open item is the `rtl` check, which stands under a `tool:` row (see Tools).
+- Short outline (run 21): `SIGNOFF FAIL`: 27 checks pass, `ir` fails on VSS (2.11% against 2% at the code-length SRAM near the north edge, now in `signoff/pending`), and `rtl` stands open under its `tool:` row.
+
+Both outlines miss the specification's own 30 ps port window
+(`scripts/clock_skew.tcl`), the base on nine control registers of the output
+cone and the short outline on 281 stream-input skid registers and two
+AXI4-Lite ready registers, while sign-off's port skew passes. The short outline was laid out from run 19's base netlist,
+which lacks run 20's one buffer; a clean `make signoff` at the last commit
+would lay it out from run 20's.
+
+Changes since run 16:
+
+- Routing repairs slew and setup at global routing on the platform's wire
+  values and hold on the scaled clock values, so setup is met at extraction
+  before the ECO (+9.7 ps, -49.0 ps in run 16).
+- The ECO ends with hold delay cells and slew buffers routed in
+  incrementally (runs 18 and 20): hold passes at every corner (+0.4 ps at FF,
+  -4.1 ps in run 16) and slew at SS (0.2999 ns; 0.3232 ns in run 19).
+- The short outline is routed and signed off, with a generated `[frozen]`
+  except list of the scan inputs that its chain reorder reconnects.
+- Hand-off views of both outlines (`make views OUTLINE=base|short`), the
+  integration notes, the reset tests item by item in the design review, and
+  `make check-rtl-synth` standing in for sign-off's `rtl` check.
+- `make signoff` runs the outlines one after the other by default.
 
 ## Targets and results
 
-The table compares the specification's targets with what has been measured.
-Every figure names the run and the commit that produced it. Run 16 is one
-uninterrupted `make signoff` of the base outline from a clean clone of
-`b31ecd6` (`runs/16_signoff_base.rst`); run 10 is the one before it, at
-`1100564`.
+The table compares the specification's targets with what was measured, for
+each outline. Base figures come from run 20 (`57b3175`), or from run 19
+(`0c63d6a`) where the ECO stage cannot change them; short figures come from
+run 21 (`57b3175`), or from run 19 (`0c63d6a`) up to global routing.
 
-| Target (specification) | Measured | Run, commit |
-|---|---|---|
-| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +70.2 ps, TNS 0 | run 16, `b31ecd6` |
-| 800 MHz after global routing and repair | setup -18.7 ps (TNS -25.0), hold +7.9 ps, on the calibrated estimate | run 16, `b31ecd6` |
-| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup met everywhere, +24.1 ps at SS in `func` after the threshold-swap ECO (-49.0 ps at one endpoint before it); hold misses -4.1 ps at FF in both modes on 2 paths into `clk_cfg` registers | run 16, `b31ecd6` |
-| The short outline, from the base's final netlist | after global routing and repair: setup +11.8 ps, hold +8.0 ps, no overflow, legalization clean; utilization 50.4% after repair | run 14, scripts of `7630259` on run 16's netlist |
-| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, which includes header, build and copy time) | run 16, `b31ecd6` |
-| About 50,000 placed cells (an estimate), at most 100,000 | 76,084 placed after the tree, repair and routing; 72,091 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03, `726c287`) | run 16, `b31ecd6` |
-| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | run 16, `b31ecd6` |
-| Utilization 43% at RTL freeze, 2:1 outline; die area goal at most 33,873 um2 | 260.28 x 130.14 um, 33,873 um2 (goal passes); 12,263 um2 of cells routed | run 08, `fbf0d29` (freeze); run 16, `b31ecd6` |
-| Short outline: 7% of the height off the north edge | 260.28 x 120.96 um, 46.8% at the floorplan | run 11, `1100564` |
-| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | run 16, `b31ecd6` |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | run 16, `b31ecd6` |
-| SLVT share at most 32% | 4.1% of 76,084 cells (`scripts/cell_mix.tcl`) | run 16, `b31ecd6` |
-| Detailed routing without violations, no overflow | no overflow; 0 violations after 7 passes | run 16, `b31ecd6` |
-| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.34% VDD, 1.52% VSS | run 16, `b31ecd6` |
-| Idle power at most 15% of full-load standard-cell power | 9.1% (77.68 mW total at full load, 53.99 mW in the SRAMs, an estimate on their typical-only views) | run 16, `b31ecd6` and `scripts/idle_power.py` |
-| Clock-pin slew at most 60 ps at TT; port skew | 50.83 ps; sign-off port skew 41.7 ps against 62.5 ps; latency 380.3 ps, skew 83.2 ps | run 16, `b31ecd6` |
-| Slew at most 0.32 ns at SS | misses: 3 pins, worst 0.3284 ns | run 16, `b31ecd6` |
-| Port registers within 30 ps of their clock's mean (own check) | misses: 9 registers at SS (worst +38.3 ps, the output cone's control registers in the ungated `clk_core` branch) and 6 at FF (worst +34.2 ps); 234 over at SS in run 10 | run 16, `b31ecd6` |
-| Scan: every chain shifts without loss | 16 chains, 15,575 flops, pass on the routed netlist | run 16, `b31ecd6` |
-| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | run 16, `b31ecd6` |
-| The routed netlist matches the RTL (signoff `rtl`) | outputs match; 349 of 15,965 register next states and 1 SRAM input differ; the synthesized netlist passes | run 16, `b31ecd6`; run 12, `557b62f` |
+| Target (specification) | Base outline | Short outline | Runs |
+|---|---|---|---|
+| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +70.2 ps, TNS 0 | +66.9 ps, TNS 0 | 19 |
+| 800 MHz after global routing and repair | setup +2.7 ps on the platform's wire values, hold +8.0 ps on the scaled ones | setup +9.1 ps, hold +8.0 ps | 19 |
+| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +17.6 ps at SS in `func` (+9.7 before the ECO), hold +0.4 ps at FF; passes | setup +12.3 ps at SS in `func` (+4.3 before the ECO), hold +1.3 ps at FF; passes | 20; 21 |
+| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 20 |
+| About 50,000 placed cells (an estimate), at most 100,000 | 76,144 placed; 72,091 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03) | 75,501 placed, from the base's netlist | 20; 21 |
+| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 20; 21 |
+| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,266.9 um2 of cells, 46.1% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,210.4 um2 of cells | 20; 21 |
+| Short outline: 7% of the height off the north edge | | 260.28 x 120.96 um; north pins moved down in order, the others in place | 21 |
+| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 20 |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 20 |
+| SLVT share at most 32% | 3.8% | 4.1% | 20; 21 |
+| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean | 0 violations after 7 passes, no overflow | 19, 20; 21 |
+| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.34% on VDD, 1.52% on VSS | misses: 2.11% on VSS at the code-length SRAM (y = 112.1 um), whose nearest VSS strap of the top lies at 102.6 um; 1.35% on VDD | 20; 21 |
+| Idle power at most 15% of full-load standard-cell power | 9.1%: 2.147 mW of 23.697 mW in the standard cells (77.69 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 9.0%: 2.101 mW of 23.280 mW (77.26 mW in all at full load) | 20; 21 |
+| Clock-pin slew at most 60 ps at TT; port skew | 50.71 ps; sign-off port skew 39.4 ps at SS against 62.5 ps; mean insertion 368.5 ps (`clk_core`) and 333.7 ps (`clk_cfg`) at SS | 44.68 ps; sign-off port skew 35.2 ps at SS against 62.5 ps; mean insertion 385.9 ps (`clk_core`) and 351.9 ps (`clk_cfg`) at SS | 20; 21 |
+| Slew at most 0.32 ns at SS | worst 0.2999 ns at SS (0.314 ns at FF); 0.3232 ns on one pin in run 19 before the ECO's buffer | worst 0.2953 ns at SS | 20; 21 |
+| Port registers within 30 ps of their clock's mean (own check) | misses: 9 registers at SS, up to +39.5 ps (`u_tile_control.state`), and 8 at FF, up to +33.7 ps | misses: 283 registers at SS (281 `s_axis` skid registers up to +35.3 ps, `s_axil_awready` and `s_axil_wready` down to -38.7 ps) and 1 at FF (-37.3 ps) | 20; 21 |
+| Scan: every chain shifts without loss | 16 chains, 15,575 flops, pass | 16 chains, 15,575 flops, pass | 20; 21 |
+| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 20; 21 |
+| The short outline keeps the base's logic and pin order (`[frozen]`) | | pass: 0 logic and 0 pin-order changes, with the generated except list of reconnected scan inputs; `equiv` against the base's synthesized netlist passes | 21 |
+| The routed netlist matches the RTL (signoff `rtl`) | open (`tool:`): outputs, clocks and resets match; 349 register next states and 1 SRAM input differ; `make check-rtl-synth` passes | open (`tool:`), as in the base outline | 19, 20; 21 |
+| Sign-off verdict | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | `SIGNOFF FAIL`: 27 checks pass, `ir` fails (VSS 2.11%), `rtl` open under its `tool:` row | 20; 21 |
+
 
 ## Status
 
-The design is **not signed off**: run 16's `signoff run` gave SIGNOFF FAIL,
-with 25 checks passed, `rtl` and `electrical` failed and `slack` open. Every
-miss stands in `signoff/pending` with its figure. Release 1.0 has not been
-made: the short outline has no routed database yet. The figures above come
-from runs 12, 14 and 16; the flow at the last commit differs from run 16's build
-by the hand-off views (`make views`, `make check-views`), the `clk_cfg` chain
-aimed at the fast corner (`e3bf5f6`), the short outline's rules and the
-incremental ECO route script, which `make` does not call yet.
-
 Closed:
-- Specification, interface, design review (R1 to R19), integration notes
-  (`doc/integration.rst`) and the reference model with its generated cases.
-- The full RTL at `SLOTS = 8`, frozen at `726c287` with 11,350.4 um2 of cells
-  after scan and the outline 260.28 x 130.14 um. `SLOTS = 4` would come nearer
-  the estimated 50,000 cells, but it halves the throughput below the goal of
-  7.9 symbols a cycle, so the estimate is reported as missed.
-- The bench, coverage, the four-state reset check and mutant testing, in CI.
-  Resets: bench runs `test=reset_core`, `test=reset_cfg`, `test=reset_start`,
-  `test=reset_done`, `test=reset_sweep` and `test=reset_random` apply each
-  reset alone and both together at the specification's minimum length, from
-  random registers, in mid-traffic and at every cycle of the start and
-  completion handshakes, and check reset values and a reference tile after
-  each. `.ci/run` passed from a clean clone in 20 min 45 s on four cores at
-  `80ba160`.
-- The base outline to GDS in one `make signoff` (run 16): routing clean, IR
-  drop, clock slew, latency and skew, setup in both modes at every corner,
-  the die-area goal, and `runs/signoff.csv`.
-- The outputs of the `rtl` check, by synthesis that keeps arrays one word at
-  a time and flops apart (run 12).
-- Hand-off views of the base outline with their read-back check, seen to fail
-  on four damaged copies.
+- Specification, interface, design review (R1 to R19, and the reset tests item
+  by item), integration notes and the reference model with its generated
+  cases.
+- The full RTL at `SLOTS = 8`, frozen at `726c287`. The cell estimate of
+  about 50,000 is missed at 76,144 placed cells; `SLOTS = 4` would come
+  nearer, but it halves the throughput below the goal of 7.9 symbols a cycle.
+- The bench, coverage, mutants, the four-state reset check and the reset
+  tests, in CI.
+- The base outline, every sign-off check but `rtl` (run 20): setup and hold
+  in both modes at every corner, slew, routing, DRC, LVS, IR drop, clocks,
+  power, the die-area goal, SLVT share and utilization, and the own checks
+  but the port window.
+- The short outline, from the base's final netlist (runs 19 and 21): legal
+  placement after the repair at global routing (run 11's DPL-0036 is gone),
+  routing clean, setup and hold in both modes at every corner, slew, the
+  die-area goal, `[frozen]` logic and pin order, `equiv`, and the pins against
+  the base's pin file.
+- Hand-off views of both outlines with their read-back check, seen to fail on
+  four damaged copies.
 - The own checks, each seen to fail on a bad input: scan shift, clock
   insertion and skew, SLVT share and outline, idle power, four-state reset,
-  views.
+  views, the short outline's pins, the `[frozen]` except list and the `rtl`
+  check on the synthesized netlist.
 
 Open:
-- Hold -4.1 ps at FF on two paths into `clk_cfg` registers (run 16). The tree
-  aligns `clk_cfg` with `clk_core` at the slow corner, which leaves it
-  16.2 ps late at the fast corner.
-- Slew 0.3284 ns against 0.32 at SS on three pins (run 16). The scaled M5 to
-  M7 wire values that calibrate the clock's estimate also apply to signal
-  nets, which were then under-buffered.
-- Setup closes only through the ECO's threshold swaps (-49.0 ps at one
-  endpoint at extraction before it, run 16).
-- The own port-window check: 9 control registers at SS, up to +38.3 ps from the clk_core mean against 30 ps (run 16). They sit in the branch of the ungated registers, which the tree builder delays to the slowest gated branch. Three tree-stage changes were tried on the estimate (runs 15 and 16) and none closed it; a tree of that branch with less spread has not been tried.
-- The `rtl` check on the routed netlist: 349 registers and one SRAM input,
-  not yet traced (run 16).
-- `flow/lib/scan.tcl` (`chain_tail`) can take a repair buffer that also drives logic as a chain's tail, and the reorder would then move that logic onto another flop. It corrupted three cells of a trial netlist of the short outline, whose tree script takes only a buffer that feeds the scan output alone. Run 16's base was not hit (its scan shift and gate-level runs pass), and the base script is not yet changed.
-- The new reset tests in the bench repeat their after-reset checks in a dozen short runs; they are still to be folded into shared tasks.
-- Post-route ECOs with new cells: `flow/lib/eco_route.tcl` routes an ECO incrementally on the routed database. Run 09's million violations came from extracting parasitics in the same session, which re-encodes the wires. On run 16's `5_route.odb`, 8 hold buffers on scan links routed clean in two rounds (20 nets rerouted, under 8 GB), taking those links from -12.3 ps to +7.6 ps or more at FF (run 13). The round is not yet called by `make`, and `signoff` has not been run on its result.
-- The short outline, built from the base's final netlist by `flow/short.mk`, has reached global routing with repair: setup +11.8 ps, hold +8.0 ps, no overflow, legalization clean (run 14). Its `[frozen]` logic item fails on the 10,968 scan inputs that the chain reorder reconnects. Detailed routing, its sign-off and release 1.0 are still to come.
+- Sign-off's `rtl` check on the routed netlist of either outline: 349
+  register next states and one SRAM input differ (run 19, as in run 16). The
+  verdict changes with the scan inputs' connections alone (run 17, see
+  Tools), so the row stands as `tool:` in `signoff/pending`, and
+  `make check-rtl-synth` (pass, run 19) with `equiv` (pass) stands in.
+- The own port-window check: nine control registers of the output cone at
+  SS, up to +39.5 ps from the `clk_core` mean against 30 ps, and eight at FF
+  (runs 19 and 20). They sit in the branch of the ungated registers, which
+  the tree builder delays to the slowest gated branch. Three tree-stage
+  changes were tried (runs 15 and 16) and none closed it; a tree of that
+  branch with less spread has not been tried. Sign-off's port skew passes
+  (39.4 ps against 62.5). The short outline misses it on 283 registers at SS
+  (281 `s_axis` skid registers up to +35.3 ps, two `s_axil` ready registers
+  down to -38.7 ps) and one at FF (run 21), where its own tree put the west
+  input's registers late; not yet worked on.
+- The short outline's static IR drop on VSS: 2.11% against 2% at the
+  code-length SRAM (run 21). The top's VSS M8 straps lie at y = 16.2 um and
+  every 21.6 um, so the last one inside the short die is at 102.6 um, and the
+  SRAM sits at 112.1 um near the north edge. Moving the SRAM south of that
+  strap, or asking the top for a VSS strap at the north edge, has not been
+  tried. It stands in `signoff/pending`.
+- One clean `make signoff` of both outlines at one commit, which release 1.0
+  needs: about five hours at twelve threads, one outline after the other.
+- The ECO's incremental route moved a corner-spacing marker to a neighbour
+  twice before it cleared in run 20; the stage stops after three rounds, and
+  a larger ECO may need more.
+- `make signoff-short` runs its own checks in sub-makes, which do not inherit
+  `-o`: restarted over an older base database, as in run 21, they begin to
+  rebuild the base, so those checks were run one by one there.
+- `flow/lib/scan.tcl` (`chain_tail`) can take a repair buffer that also
+  drives logic as a chain's tail, and the reorder would then move that logic
+  onto another flop. The short outline's tree script takes only a buffer that
+  feeds the scan output alone; the base script is not yet changed. Runs 19
+  and 20 were not hit: their scan shift and gate-level runs pass.
+- The reset tests repeat their after-reset checks in a dozen short runs, and
+  register contents are random only at power-up (see the design review).
+
 
 ## Documents
 
@@ -106,15 +168,26 @@ Open:
 |---|---|
 | `doc/specification.rst` | Function, stream format, pipeline, memories, clocks, resets, modes, floorplan, power grid, margins |
 | `doc/interface.rst` | Ports, register map and the outcome where requests meet |
-| `doc/design_review.rst` | Faults found in the plan, their fixes and the tests that cover them |
+| `doc/design_review.rst` | Faults found in the plan, their fixes and the tests that cover them; the reset tests item by item |
+| `doc/integration.rst` | Pins and budgets, clocks, resets, supplies, scan, the short outline and the hand-off views |
 | `runs/runs.rst` | Table of runs and the record of each run that decided something |
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command; only
 `SIGNOFF PASS` counts as signed off), Yosys with `read_slang`, OpenROAD,
-Verilator, Tcl 8.6 with tcllib, Python 3 with NumPy, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+KLayout, Verilator, Icarus Verilog, Tcl 8.6 with tcllib, Python 3 with NumPy,
+and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+
+Sign-off's `rtl` check gives the routed netlist of either outline a verdict
+that changes with the scan inputs' connections alone, which `scan_en` at 0
+holds out of the function (run 17): it passes up to the floorplan and fails
+once the chains are stitched, and on a 20,607-cell part of the design it
+failed with every scan input tied to its own flop and passed with one moved.
+The row stands open in `signoff/pending` with a reason that starts with
+`tool:`. In its place, `make check-rtl-synth` runs the same check on the
+synthesized netlist, linked unplaced, and `equiv` carries that netlist to the
+routed one; `make check-rtl-synth-bad` changes one gate and must fail.
 
 ## Building
 
@@ -124,16 +197,18 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make lint` | Verilator lint at `SLOTS` 8 and 4; `SLOTS = 16` must be refused |
 | `make cases` | Regenerates `tests/cases/` from the reference model in `model/` |
 | `make place THREADS=8` | Synthesis, floorplan with scan, placement and timing repair of the base outline |
-| `make short-cts short-gds signoff-short` | The short outline from the base's final netlist: floorplan at 260.28 x 120.96 um, placement, tree, routing, GDS and its own sign-off (`signoff/gdeflate_frontend_short.toml`); `make signoff` runs it after the base |
+| `make tree cts route eco finish gds` | Clock tree, repair, routing with repair at global routing, the ECO on the routed database (threshold swaps, then hold delay cells routed in incrementally), fill, GDS |
+| `make short-cts short-gds` | The short outline from the base's final netlist: floorplan at 260.28 x 120.96 um, placement, tree, routing, ECO and GDS |
+| `make signoff` | Builds both outlines to GDS from a clean checkout and signs them off, one after the other: `signoff run` in full, the idle window's power, the views and the own checks with their bad inputs. `SIGNOFF_OUTLINES=base` leaves the short outline out; `SIGNOFF_OUTLINE_JOBS=2` lays the short outline out during the base's sign-off, which needs more than 47 GB (run 19); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. Outside CI: at twelve threads the base took 1 h 40 min to GDS and 20 min of `signoff run`, the short outline's layout about 2 h (runs 19 to 21), with up to 32 GB in detailed routing |
+| `make signoff-short` | The short outline's sign-off (`signoff/gdeflate_frontend_short.toml`, with its `[frozen]` table against the base's final netlist) and own checks |
+| `make views OUTLINE=base\|short` | Hand-off views of an outline's final database in `build/flow/OUTLINE/views/`: GDS, netlist, SPEF at each corner, the SDC of modes `func` and `shift`, the abstract LEF, Liberty models at SS, TT and FF (a session each), and the pin file; `make views-short` calls it for the short outline |
+| `make check-views check-views-bad` | Reads the views back and compares their pins and arcs; the bad target damages copies (a LEF pin, a fast-corner arc, a typical arc without its related pin, a fast model with slow delays) and passes only if the check fails on each; `make check-views-short` does both for the short outline |
+| `make check-rtl-synth check-rtl-synth-bad` | Sign-off's `rtl` check on the synthesized netlist, and on a copy with one gate changed, which must fail |
+| `make check-scan check-clocks check-cells` | The own scan, clock and cell checks on the routed design (`-short` for the short outline) |
 | `make check-pins-short check-floorplan-short check-floorplan-bad` | The short outline's pins against the base's pin file (north pins moved down with the edge in order, the others in place); the bad target moves one pin and passes only if the check fails |
-| `make tree cts route eco finish gds` | Clock tree, repair, routing, the threshold-swap ECO on the routed database, fill, GDS |
-| `make views OUTLINE=base\|short` | Hand-off views of the outline's final database in `build/flow/OUTLINE/views/`: GDS, netlist, SPEF at each corner, the SDC of modes `func` and `shift`, the abstract LEF, Liberty models at SS, TT and FF, and the pin file |
-| `make check-views check-views-bad` | Reads the views back and compares their pins and arcs; the bad target damages copies (a LEF pin, a fast-corner arc, a typical arc without its related pin, a fast model with slow delays) and passes only if the check fails on each |
-| `make signoff` | Builds to GDS from a clean checkout, runs `signoff run` in full, the idle window's power, and the own checks with their bad inputs (outside CI; about three hours on eight threads, up to 31 GB); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
-| `make check-scan check-clocks check-cells` | The own scan, clock and cell checks on the routed design |
 | `make power-sources` | Regenerates `signoff/gdeflate_frontend.power.toml` from the grid |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make picture` | Draws a stage database into a PNG |
+| `make picture`, `make picture-short` | Draws a stage database of the base, or the short outline's final database, into a PNG |
 
 `.ci/run` installs what it needs and runs `make ci`. Build results go to
 `build/`.
