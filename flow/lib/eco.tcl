@@ -111,14 +111,15 @@ report_stage 5_eco
 
 # An endpoint that still misses hold at the fast corner gets delay cells ahead
 # of it, up to three, while setup through it keeps eco_setup_margin. A pin
-# whose extracted slew at the slow corner passes eco_slew_limit gets a buffer
+# whose extracted slew at its worst corner passes eco_slew_limit gets a buffer
 # halfway along the wire from its driver: the repair at global routing reads
 # long wires a little fast, and one scan input 144 um from its port buffer
 # read 323 ps against 320 (run 19). The flow's extraction equals sign-off's,
 # so the limit keeps only a small margin under the specification's 320 ps for
-# the new wires' coupling to their neighbours. The new cells are placed and routed in by
-# an incremental round (eco_route.tcl), and each round's nets are checked in a
-# session of their own, which may send them back for another round.
+# the new wires' coupling to their neighbours. The new cells are placed and
+# routed in by an incremental round (eco_route.tcl), and each round's nets are
+# checked in a session of their own, which may send them back for another
+# round.
 set eco_slew_limit 316
 set eco_slew_cell  BUFx4_ASAP7_75t_[lindex $vt_flavours 0]
 
@@ -132,8 +133,8 @@ proc hold_endpoints {} {
     return $pins
 }
 
-# Input pins of signal nets over the limit, worst first. Clock pins are the
-# clock leaves' concern above.
+# Input pins of signal nets over the limit, worst first, each at the worst of
+# the loaded corners. Clock pins are the clock leaves' concern above.
 proc slew_pins {limit} {
     set found {}
     foreach pin [get_pins -hierarchical * -filter "direction==input"] {

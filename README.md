@@ -147,6 +147,10 @@ Open:
   tried. It stands in `signoff/pending`.
 - One clean `make signoff` of both outlines at one commit, which release 1.0
   needs: about five hours at twelve threads, one outline after the other.
+- The slew miss of run 19 is mended in the ECO stage, not where it arose: the
+  repair at global routing read that 144 um wire at least 11% fast, past its
+  10% slew margin, and its margin is unchanged. A wire that reads further off
+  takes an ECO buffer and one more incremental route.
 - The ECO's incremental route moved a corner-spacing marker to a neighbour
   twice before it cleared in run 20; the stage stops after three rounds, and
   a larger ECO may need more.
