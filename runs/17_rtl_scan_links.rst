@@ -119,8 +119,33 @@ smaller case was built in a scratch folder and is not in the repository.
 4. Status
 =========
 
-No change to the design or the flow follows from this run. The pending rows
-``gdeflate_frontend:rtl:registers`` and ``gdeflate_frontend:rtl:macros`` now
-carry a tool reason. In their place the same check runs on the synthesized
+No change to the design or the flow follows from this run. The pending rows for
+the ``rtl`` check carry a tool reason; they are now one row for each outline,
+``gdeflate_frontend:rtl:*`` and ``gdeflate_frontend_short:rtl:*``, since the
+items that fail follow the scan links. In their place the same check runs on the synthesized
 netlist (``make check-rtl-synth``, which passes and fails on a netlist with one
 gate changed), and ``equiv`` carries the synthesized netlist to the routed one.
+
+5. Again under signoff 1.6d
+===========================
+
+With signoff 1.6d the check ran again on a fresh ``3_global.odb`` of the base
+outline (clean clone of ``0c63d6a``, one CPU, ``--only rtl`` through a copy of
+the configuration that names it). It failed as before, 380 s:
+
+.. code-block:: text
+
+   fail registers : 349 of 15965 registers' next states differ from the RTL:
+        header_error_code, distance_counts[0], ... and 344 more
+   fail macros    : 1 of 1226 macro inputs differ from the RTL:
+        u_header_decoder.u_lengths.u_macro/ce_in
+   note: 5 registers of the RTL have no partner: header_error_code[1],
+        header_error_code[0], header_error_code[2],
+        u_header_decoder.step_fault_code[2], literal_total[8]
+   note: 3 registers of the final netlist have no partner:
+        header_error_code[0], header_error_code[1], header_error_code[2]
+
+In the same clone ``make check-rtl-synth`` passed (37 of 61,127 points on
+20,000 random cycles, the rest proved) and ``make check-rtl-synth-bad`` failed
+as it must. The routed netlists of runs 19, 20 and 21 gave the same two items.
+The tool rows stay.
