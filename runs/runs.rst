@@ -73,4 +73,5 @@ under the run's number.
    21   57b3175      short    signoff   +12.3      0         +1.3      0      0         27 checks pass; IR VSS 2.11%; rtl open
    21   5c9a9be      base     3_global  .          .         .         .      .         CI passed, 25 min 55 s on 3 cores
    21   64445ca      base     3_global  .          .         .         .      .         CI passed, 19 min 13 s on 15 cores
+   21   e8223c5      base     3_global  .          .         .         .      .         CI passed, 20 min 41 s on 15 cores
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================
