@@ -195,12 +195,76 @@ proc group_buffer {names cell index} {
     puts [format "eco: slew buffer for %d pins of %s at (%.1f, %.1f) um" [llength $names] $net $x $y]
 }
 
+# Hold as sign-off sees it: each corner and mode in a session of its own
+# (hold_corner.tcl), with the parasitics read before the SDC. This session
+# reads the SDC first and chooses the ports' reference registers over slow
+# and fast together, and on the short outline it read a scan input's hold
+# +1.84 ps at the slow corner where sign-off read -5.7 ps at SS (record 24).
+# The sessions read the design as the swaps above left it, run side by side,
+# and give each register endpoint under 0 ps with its slack.
+proc signoff_hold_misses {} {
+    global out_dir
+    write_db $out_dir/5_eco_swapped.odb
+    set threads $::env(FLOW_THREADS)
+    set ::env(FLOW_THREADS) [expr {max(1, $threads / 6)}]
+    set sessions {}
+    foreach corner {slow typical fast} {
+        foreach mode {func shift} {
+            set list $out_dir/5_eco_hold.$corner.$mode
+            file delete $list
+            set ::env(FLOW_HOLD_CORNER) $corner
+            set ::env(FLOW_HOLD_MODE)   $mode
+            set ::env(FLOW_HOLD_STAGE)  5_eco_swapped
+            set ::env(FLOW_HOLD_SPEF)   $out_dir/5_route.spef
+            set ::env(FLOW_HOLD_LIST)   $list
+            set log $out_dir/logs/5_eco_hold_$corner.$mode
+            lappend sessions $list [open |[list [info nameofexecutable] -no_init -no_splash -exit \
+                -threads $::env(FLOW_THREADS) -log $log.log flow/lib/hold_corner.tcl > $log.out 2>@1] w]
+        }
+    }
+    set ::env(FLOW_THREADS) $threads
+    # Closing a session's pipe waits for it, and fails if the session failed
+    set misses [dict create]
+    foreach {list pipe} $sessions {
+        close $pipe
+        set handle [open $list]
+        foreach line [split [string trim [read $handle]] \n] {
+            if {$line eq ""} continue
+            if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+                error "eco: unparsed line in $list: $line"
+            }
+            if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+                dict set misses $name $slack
+            }
+        }
+        close $handle
+    }
+    file delete $out_dir/5_eco_swapped.odb
+    return $misses
+}
+
+proc fast_hold_slack {name} {
+    return [get_property [find_timing_paths -path_delay min -scenes fast -to [get_pins $name]] slack]
+}
+
+# Each such endpoint takes delay cells until its hold slack at the fast corner,
+# where the cells are quickest, has risen by its worst miss and
+# eco_signoff_hold_margin, up to three cells
+set eco_signoff_hold_margin 1.0
+set signoff_misses [signoff_hold_misses]
+set signoff_targets [dict create]
+dict for {name slack} $signoff_misses {
+    set now [fast_hold_slack $name]
+    dict set signoff_targets $name [expr {$now - $slack + $eco_signoff_hold_margin}]
+    puts [format "eco: sign-off's sessions read hold at %s %.2f ps, this one %.2f ps at the fast corner" $name $slack $now]
+}
+
 set eco_hold_cell HB1xp67_ASAP7_75t_[lindex $vt_flavours 0]
 set endpoints [hold_endpoints]
 set slewed [slew_pins $eco_slew_limit]
-puts "eco: [llength $endpoints] hold endpoints, [llength $slewed] pins over $eco_slew_limit ps of slew"
+puts "eco: [llength $endpoints] hold endpoints, [dict size $signoff_targets] more in sign-off's sessions, [llength $slewed] pins over $eco_slew_limit ps of slew"
 set added 0
-if {[llength $endpoints] || [llength $slewed]} {
+if {[llength $endpoints] || [dict size $signoff_targets] || [llength $slewed]} {
     source flow/lib/eco_route.tcl
     eco_route_begin
     foreach name $endpoints {
@@ -216,7 +280,20 @@ if {[llength $endpoints] || [llength $slewed]} {
             }
         }
     }
-    puts "eco: $added delay cells at [llength $endpoints] hold endpoints"
+    dict for {name target} $signoff_targets {
+        for {set count 0} {$count < 3} {incr count} {
+            if {[fast_hold_slack $name] >= $target} break
+            incr added
+            insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $name] \
+                -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+            if {[get_property [get_pins $name] slack_max] < $eco_setup_margin} {
+                puts "eco: setup at $name under eco_setup_margin after its delay cell"
+                break
+            }
+        }
+        puts [format "eco: %s at %.2f ps at the fast corner, against %.2f ps" $name [fast_hold_slack $name] $target]
+    }
+    puts "eco: $added delay cells at [llength $endpoints] hold endpoints and [dict size $signoff_targets] of sign-off's"
     set by_net [dict create]
     foreach name $slewed {
         dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $name]]] $name
