@@ -312,12 +312,25 @@ if {[llength $endpoints] || [dict size $signoff_targets] || [llength $slewed]} {
 }
 save_stage 5_eco
 
-for {set round 1} {$added && $round <= 3} {incr round} {
+# Each round reroutes the nets in the check's markers, with their neighbours
+# held. The rounds go on while each leaves fewer nets in markers than the one
+# before, up to eco_rounds: on the short outline three delay cells and a slew
+# buffer left 8, 4 and then 2 nets (record 24), where a limit of three rounds
+# had stopped the stage.
+set eco_rounds 8
+set previous -1
+for {set round 1} {$added} {incr round} {
     set ::env(FLOW_ECO_STEP) check
     exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
         -log $out_dir/logs/5_eco_check$round.log flow/lib/eco_round.tcl >@ stdout 2>@ stderr
     if {[file size $out_dir/5_eco.recheck] == 0} break
-    if {$round == 3} { error "eco: nets still in check markers after three rounds" }
+    set handle [open $out_dir/5_eco.recheck]
+    set marked [llength [split [string trim [read $handle]] \n]]
+    close $handle
+    if {$round == $eco_rounds || ($previous >= 0 && $marked >= $previous)} {
+        error "eco: $marked nets still in check markers after $round rounds (the round before left $previous)"
+    }
+    set previous $marked
     set ::env(FLOW_ECO_STEP) route
     exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
         -log $out_dir/logs/5_eco_route$round.log flow/lib/eco_round.tcl >@ stdout 2>@ stderr
