@@ -83,4 +83,7 @@ under the run's number.
    23   f132c33      short    6_final   +15.3      0         +0.4      0      0         ECO slew group on run 22's route
    23   bf43e9f      base     3_global  .          .         .         .      .         CI passed, 15 min 44 s on 12 cores
    23   d8c779a      base     3_global  .          .         .         .      .         CI passed, 14 min 6 s on 12 cores
+   24   0c8213a      short    5_eco     +15.5      0         +0.4      .      .         Trial on run 22: 3 rounds, stopped at 2 nets
+   24   8170225      short    6_final   +15.3      0         +0.4      0      0         Sign-off's hold sessions; 4th round clean
+   24   8170225      short    signoff   +15.3      0         +0.4      .      0         --only slack etc.: pass; SS hold +9.2
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================
