@@ -297,3 +297,12 @@ in the repository. Each view and what it rests on is listed below.
 The SRAMs are timed with a 10% derate in place of 5%, because only a typical
 view exists. The port timing of the Liberty views has not yet been measured
 against the top.
+
+Each Liberty view is written in an OpenROAD session that loads its corner
+alone, since with several corners loaded the fast view would take the slow
+corner's clock-to-output and hide hold misses at the top. The block's own
+hold slack at FF is small (see the README for the run), and a top that times
+the block flat, with its own extraction and its own choice of the ports'
+reference registers, may read internal hold a few picoseconds worse than the
+block's sign-off did (not measured here): a top that does so should repair hold at its own level
+or keep the block's views as the reference.

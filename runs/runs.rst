@@ -86,4 +86,5 @@ under the run's number.
    24   0c8213a      short    5_eco     +15.5      0         +0.4      .      .         Trial on run 22: 3 rounds, stopped at 2 nets
    24   8170225      short    6_final   +15.3      0         +0.4      0      0         Sign-off's hold sessions; 4th round clean
    24   8170225      short    signoff   +15.3      0         +0.4      .      0         --only slack etc.: pass; SS hold +9.2
+   24   2f0ac85      base     3_global  .          .         .         .      .         CI passed, 19 min 50 s on 3 cores
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================
