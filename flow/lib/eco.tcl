@@ -313,24 +313,19 @@ if {[llength $endpoints] || [dict size $signoff_targets] || [llength $slewed]} {
 save_stage 5_eco
 
 # Each round reroutes the nets in the check's markers, with their neighbours
-# held. The rounds go on while each leaves fewer nets in markers than the one
-# before, up to eco_rounds: on the short outline three delay cells and a slew
-# buffer left 8, 4 and then 2 nets (record 24), where a limit of three rounds
-# had stopped the stage.
+# held, up to eco_rounds. A marker can move to a neighbour and take one more
+# net with it before it clears: the base outline's ECO left 2, then 3 nets,
+# then none (run 22), and the short outline's trial 8, 4, 2, then none
+# (record 24), where a limit of three rounds had stopped the stage.
 set eco_rounds 8
-set previous -1
 for {set round 1} {$added} {incr round} {
     set ::env(FLOW_ECO_STEP) check
     exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
         -log $out_dir/logs/5_eco_check$round.log flow/lib/eco_round.tcl >@ stdout 2>@ stderr
     if {[file size $out_dir/5_eco.recheck] == 0} break
-    set handle [open $out_dir/5_eco.recheck]
-    set marked [llength [split [string trim [read $handle]] \n]]
-    close $handle
-    if {$round == $eco_rounds || ($previous >= 0 && $marked >= $previous)} {
-        error "eco: $marked nets still in check markers after $round rounds (the round before left $previous)"
+    if {$round == $eco_rounds} {
+        error "eco: nets still in check markers after $eco_rounds rounds"
     }
-    set previous $marked
     set ::env(FLOW_ECO_STEP) route
     exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
         -log $out_dir/logs/5_eco_route$round.log flow/lib/eco_round.tcl >@ stdout 2>@ stderr
