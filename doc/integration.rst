@@ -104,13 +104,12 @@ as the functional ports that the tester drives and strobes.
 enables of their output registers directly, because a ready seen a cycle late
 would lose or repeat a transfer. Every output is driven by a register beside
 its pin. The sign-off skew at the port registers was 39.4 ps against a limit of
-62.5 ps in the base outline (run 20) and 35.2 ps in the short outline (run 21).
-The specification's own window of 30 ps around the clock's mean is missed by
-nine control registers of the output cone in the base outline, up to +39.5 ps
-at the slow corner and +33.7 ps at the fast corner (run 20), and by
-283 registers at the slow corner in the short outline (281 ``s_axis`` skid
-registers up to +35.3 ps and two ``s_axil`` ready registers down to -38.7 ps)
-and one at the fast corner (run 21).
+62.5 ps in the base outline (runs 20 and 25) and 27.5 ps in the short outline
+(run 25). The specification's own window of 30 ps around the clock's mean is
+missed by nine control registers of the output cone in the base outline, up
+to +39.5 ps at the slow corner and +33.7 ps at the fast corner (runs 20 and
+25), and by one register at the fast corner in the short outline
+(``u_stream_input.beat_high_plus[12]``, +30.6 ps; run 25).
 
 3. Clocks
 =========
@@ -128,15 +127,15 @@ block's insertion delay below.
    ===========================  ================  ================  ===========================
    Period in mode func          1.25 ns           2.5 ns            constraints
    Period in mode shift         10 ns             10 ns             constraints
-   Insertion, SS, base          368.4 ps          333.7 ps          run 20, extracted
-   Insertion, FF, base          213.4 ps          221.3 ps          run 20, extracted
-   Insertion, SS, short         385.9 ps          351.9 ps          run 21, extracted
-   Insertion, FF, short         223.1 ps          228.5 ps          run 21, extracted
+   Insertion, SS, base          368.4 ps          333.7 ps          runs 20, 25, extracted
+   Insertion, FF, base          213.4 ps          221.3 ps          runs 20, 25, extracted
+   Insertion, SS, short         379.5 ps          361.0 ps          run 25, extracted
+   Insertion, FF, short         219.0 ps          238.2 ps          run 25, extracted
    ===========================  ================  ================  ===========================
 
 Insertion is the mean arrival at the registers from the clock pin. The worst
-clock-pin slew at the typical corner was 50.71 ps in the base outline (run 20)
-and 44.68 ps in the short outline (run 21), against the specification's
+clock-pin slew at the typical corner was 50.71 ps in the base outline (runs 20
+and 25) and 45.62 ps in the short outline (run 25), against the specification's
 60 ps. In the base outline ``clk_cfg`` arrives 34.7 ps before ``clk_core`` at
 the slow corner and 7.9 ps after it at the fast corner (run 20). The top
 balances its clock network against these figures of the outline it places.
@@ -195,9 +194,9 @@ The specification's limit of 2% static IR drop per rail is the block's share
 of the chip's budget. It covers the drop from the M8 crossings to the cells,
 and the drops of the levels add, so the top must hold its own drop down to the
 M8 straps within the chip's budget less 2%. The block's drop was 1.34% on
-``VDD`` and 1.52% on ``VSS`` in the base outline (run 20) and 1.35% on ``VDD`` and 2.11% on ``VSS``, over the
-limit (run 21) in the
-short outline (run 21), with 4 mW in each 64x256 macro, 2 mW in each 128x64
+``VDD`` and 1.52% on ``VSS`` in the base outline (runs 20 and 25) and 1.62% on
+``VDD`` and 1.31% on ``VSS`` in the short outline (run 25; 2.11% on ``VSS`` in
+run 21, before its code-length SRAM moved onto a ``VSS`` strap), with 4 mW in each 64x256 macro, 2 mW in each 128x64
 macro and 0.5 mW in the 64x21 macro. Full-load power was 77.69 mW at the
 typical corner, 53.99 mW of it in the SRAMs (run 20). The SRAM part
 rests on the typical-only SRAM models and is an estimate.
@@ -226,8 +225,8 @@ for each flop in it.
 
 After the clock tree the chains are reordered by clock leaf, which keeps each
 chain's flops and ports. The shift simulation passed through every chain on
-the routed netlist in runs 08, 10, 16 and 20, and in the short outline in
-run 21.
+the routed netlist in runs 08, 10, 16, 20 and 25, and in the short outline in
+runs 21 and 25.
 
 7. Shorter outline
 ==================
@@ -256,16 +255,16 @@ boundary are listed below.
    Targets                      unchanged
    ===========================  ====================================================
 
-The short outline was routed and signed off in run 21, placed again from the
-base's final netlist of run 19. Its netlist keeps the base's logic and pin
-order (sign-off's ``[frozen]`` check, with the scan inputs that the chain
+The short outline was routed and signed off in run 25, placed again from the
+base's final netlist of the same run. Its netlist keeps the base's logic and
+pin order (sign-off's ``[frozen]`` check, with the scan inputs that the chain
 reorder reconnects listed as exceptions) and is proved equivalent to the
-base's synthesized netlist. Setup, hold, slew, clocks, routing, DRC and LVS
-pass. Its static IR drop on ``VSS`` is 2.11% at the code-length SRAM, over
-the 2% share (section 5), and stays open: the worst point, on the SRAM, lies
-8.8 um below the north edge, and the top's last ``VSS`` strap inside the short
-die lies at y = 102.6 um. The short outline's floorplan now centres the SRAM
-on that strap; this has not yet been through a routed run.
+base's synthesized netlist. Setup, slew, clocks, routing, DRC, LVS and IR
+drop pass. Hold fails at SS on one path by 0.417 ps (``scan_in[5]`` to the
+first flop of its chain), and stays open. The top's last ``VSS`` strap inside
+the short die lies at y = 102.6 um, and the floorplan centres the
+code-length SRAM on it: the drop on ``VSS`` went from 2.11% (run 21, SRAM
+near the north edge) to 1.31% (run 25).
 
 8. Views
 ========

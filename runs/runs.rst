@@ -87,4 +87,10 @@ under the run's number.
    24   8170225      short    6_final   +15.3      0         +0.4      0      0         Sign-off's hold sessions; 4th round clean
    24   8170225      short    signoff   +15.3      0         +0.4      .      0         --only slack etc.: pass; SS hold +9.2
    24   2f0ac85      base     3_global  .          .         .         .      .         CI passed, 19 min 50 s on 3 cores
+   25   8170225      base     5_route   +9.7       0         -5.4      0      0         Clean clone; ECO stopped on its round rule
+   25   f201bca      base     6_final   +17.6      0         +0.4      0      0         Went on at the ECO; equals run 22
+   25   f201bca      base     signoff   +17.6      0         +0.4      0      0         SIGNOFF OPEN: 28 pass, rtl tool row
+   25   f201bca      short    5_route   -7.5       -13.7     -24.3     0      0         Extracted; SRAM on the VSS strap
+   25   f201bca      short    6_final   +21.6      0         +0.2      0      0         92 SLVT, 25 hold cells, 4 ECO checks
+   25   f201bca      short    signoff   +21.6      0         +0.2      0      0         SIGNOFF FAIL: SS hold -0.42 on scan_in[5]
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

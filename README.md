@@ -14,93 +14,100 @@ outlines: the base outline (260.28 x 130.14 um) and the short outline
 
 ![Routed short outline](runs/figures/route_short.png)
 
-The pictures show the final databases of run 20 (base, `make picture
-PICTURE_STAGE=6_final`) and run 21 (short, the script of `make picture-short`)
-by cell class: SRAM macros (dark), flops (green), logic (blue), buffers
+The pictures show the final databases of run 25 (`scripts/layout_picture.tcl`,
+as `make picture PICTURE_STAGE=6_final` and `make picture-short` run it) by
+cell class: SRAM macros (dark), flops (green), logic (blue), buffers
 (orange), clock gates (magenta) and clock buffers.
 
 ## Release 1.0 (candidate, not tagged)
 
 Release 1.0 needs one `make signoff` of both outlines from a clean checkout
-at one commit, with a sign-off of each. Run 22 was that run, at `2233de5`:
-the base outline gave `SIGNOFF OPEN` again, equal to run 20 in every figure,
-and the short outline stopped in its ECO stage, so no commit is tagged
-`v1.0`. The figures below come from four runs (records in `runs/`):
+with a sign-off of each. Run 25 (record `runs/25_release.rst`) is the latest
+such run, and no commit is tagged `v1.0`: the short outline fails sign-off
+on one hold path by 0.42 ps, and the run came in two parts.
 
-- Run 19: one `make signoff` of both outlines from a clean clone of
-  `0c63d6a`, on twelve threads. The base outline failed sign-off on the slew
-  of one pin, and the short outline's detailed route was killed for memory.
-- Run 20: the ECO stage's slew buffer (`57b3175`). `make` restarted the base
-  at the ECO stage on a copy of run 19's routed database, since every earlier
-  stage's content stamp matched, and ran `make signoff SIGNOFF_OUTLINES=base`.
-- Run 21: the short outline at `57b3175`, restarted at its route stage on a
-  copy of run 19's products, and its sign-off (`make signoff-short`, whose
-  own checks were then run one by one: see record 21).
-- Run 22: one `make signoff SIGNOFF_OUTLINE_JOBS=2` of both outlines from a
-  clean clone of `2233de5`, on twelve threads, with no change to the clone
-  while it ran. The base outline was rebuilt, signed off and checked, with
-  every stage, sign-off and own-check figure equal to runs 19 and 20. The
-  short outline was routed without violations, and its ECO stage stopped
-  after three check rounds: the slew step had put 43 buffers on one 72-sink
-  net, and the incremental route could not fit them.
+- Run 25 ran `make signoff THREADS=12 CPUS=0-11 SIGNOFF_JOBS=12
+  SIGNOFF_RECORD=--record SIGNOFF_OUTLINE_JOBS=2` first in a clean clone of
+  `8170225` with an empty `build/` folder, which built the base outline to
+  its routed database and stopped in the base's ECO stage on a round rule
+  that `f201bca` then dropped; then in a clean clone of `f201bca` given that
+  build folder, where every stage whose content stamp matched was kept and
+  `make` went on from the base's ECO stage to both sign-offs. The two commits
+  differ in the ECO's round rule alone. No tracked file of either clone was
+  changed while its part ran (record 25 names one untracked probe script
+  that stood in the second clone for two seconds).
+- Run 22 (`2233de5`) was one uninterrupted `make signoff` of both outlines
+  from a clean clone; its base outline gave the same figures as run 25 in
+  every digit, and its short outline stopped in the ECO stage.
 
 Signed off: neither outline gives `SIGNOFF PASS`.
 
-- Base outline (runs 20 and 22): `SIGNOFF OPEN`. 28 checks pass; the one open item is the `rtl` check, which stands under a `tool:` row (see Tools).
-- Short outline (run 21): `SIGNOFF FAIL`: 27 checks pass, `ir` fails on VSS (2.11% against 2% at the code-length SRAM near the north edge, now in `signoff/pending`), and `rtl` stands open under its `tool:` row. Run 22 gives it no sign-off.
+- Base outline (runs 22 and 25): `SIGNOFF OPEN`. 28 checks pass; the one
+  open item is the `rtl` check, under its `tool:` row (see Tools).
+- Short outline (run 25): `SIGNOFF FAIL`. 27 checks pass, `rtl` stands open
+  under its `tool:` row, and `slack` fails on hold at SS in both modes on one
+  path, `scan_in[5]` to the first flop of its chain, by 0.417 ps. The row now
+  stands in `signoff/pending`, and `signoff run --only slack` on the same
+  database gives `OPEN` with it; the fix is not yet made (see Open).
 
 Both outlines miss the specification's own 30 ps port window
-(`scripts/clock_skew.tcl`), the base on nine control registers of the output
-cone and the short outline on 281 stream-input skid registers and two
-AXI4-Lite ready registers, while sign-off's port skew passes.
+(`scripts/clock_skew.tcl`): the base outline on nine control registers of
+the output cone at SS (up to +39.5 ps) and eight at FF (up to +33.7 ps), the
+short outline on one register at FF (`u_stream_input.beat_high_plus[12]`,
++30.6 ps) and none at SS, where run 21 had 283. Sign-off's port skew passes
+in both.
 
-Changes since run 16:
+Changes since run 22 (records 23 to 25):
 
-- Routing repairs slew and setup at global routing on the platform's wire
-  values and hold on the scaled clock values, so setup is met at extraction
-  before the ECO (+9.7 ps, -49.0 ps in run 16).
-- The ECO ends with hold delay cells and slew buffers routed in
-  incrementally (runs 18 and 20): hold passes at every corner (+0.4 ps at FF,
-  -4.1 ps in run 16) and slew at SS (0.2999 ns; 0.3232 ns in run 19).
-- The short outline is routed and signed off, with a generated `[frozen]`
-  except list of the scan inputs that its chain reorder reconnects.
-- Hand-off views of both outlines (`make views OUTLINE=base|short`), the
-  integration notes, the reset tests item by item in the design review, and
-  `make check-rtl-synth` standing in for sign-off's `rtl` check.
-- `make signoff` runs the outlines one after the other by default.
+- The ECO stage times hold as sign-off does, each corner and mode in an
+  OpenROAD session of its own that reads the parasitics before the SDC
+  (`flow/lib/hold_corner.tcl`), and gives delay cells to each endpoint that
+  those sessions read under 0 ps. The flow's own sessions read the SDC before
+  the parasitics, so `at_mean_arrival` chose the ports' reference registers
+  on unextracted clock arrivals: on run 22's short outline a scan input's
+  hold read +1.84 ps at the slow corner there and -5.7 ps in sign-off, and
+  the sessions of one corner read -5.70 ps (record 24).
+- The ECO's incremental route runs up to eight check-and-reroute rounds
+  (three before): run 25's short outline needed four.
+- The ECO gives the slow pins of one net a single buffer at their centre
+  (record 23): run 22's short outline had stopped on 43 buffers on one net.
+- The short outline centres the code-length SRAM on the top's last VSS strap
+  inside its die (VSS drop 2.11% in run 21, 1.31% in run 25), and its tree
+  stage moves the clock gates over port registers one buffer up their delay
+  chains.
 
 ## Targets and results
 
 The table compares the specification's targets with what was measured, for
-each outline. Base figures come from run 20 (`57b3175`), or from run 19
-(`0c63d6a`) where the ECO stage cannot change them; run 22 (`2233de5`, a
-clean build) gave the same base figures in every digit. Short figures come
-from run 21 (`57b3175`), or from run 19 (`0c63d6a`) up to global routing.
+each outline. Figures come from run 25: the base outline at `f201bca` (its
+stages up to routing built at `8170225`, whose scripts for them are the
+same), equal in every digit to runs 20 and 22; the short outline at
+`f201bca`.
 
 | Target (specification) | Base outline | Short outline | Runs |
 |---|---|---|---|
-| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +70.2 ps, TNS 0 | +66.9 ps, TNS 0 | 19 |
-| 800 MHz after global routing and repair | setup +2.7 ps on the platform's wire values, hold +8.0 ps on the scaled ones | setup +9.1 ps, hold +8.0 ps | 19 |
-| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +17.6 ps at SS in `func` (+9.7 before the ECO), hold +0.4 ps at FF; passes | setup +12.3 ps at SS in `func` (+4.3 before the ECO), hold +1.3 ps at FF; passes | 20; 21 |
-| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 20 |
-| About 50,000 placed cells (an estimate), at most 100,000 | 76,144 placed; 72,091 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03) | 75,501 placed, from the base's netlist | 20; 21 |
-| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 20; 21 |
-| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,266.9 um2 of cells, 46.1% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,210.4 um2 of cells | 20; 21 |
-| Short outline: 7% of the height off the north edge | | 260.28 x 120.96 um; north pins moved down in order, the others in place | 21 |
-| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 20 |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 20 |
-| SLVT share at most 32% | 3.8% | 4.1% | 20; 21 |
-| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean | 0 violations after 7 passes, no overflow | 19, 20; 21 |
-| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.34% on VDD, 1.52% on VSS | misses: 2.11% on VSS at the code-length SRAM (y = 112.1 um), whose nearest VSS strap of the top lies at 102.6 um; 1.35% on VDD | 20; 21 |
-| Idle power at most 15% of full-load standard-cell power | 9.1%: 2.147 mW of 23.697 mW in the standard cells (77.69 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 9.0%: 2.101 mW of 23.280 mW (77.26 mW in all at full load) | 20; 21 |
-| Clock-pin slew at most 60 ps at TT; port skew | 50.71 ps; sign-off port skew 39.4 ps at SS against 62.5 ps; mean insertion 368.5 ps (`clk_core`) and 333.7 ps (`clk_cfg`) at SS | 44.68 ps; sign-off port skew 35.2 ps at SS against 62.5 ps; mean insertion 385.9 ps (`clk_core`) and 351.9 ps (`clk_cfg`) at SS | 20; 21 |
-| Slew at most 0.32 ns at SS | worst 0.2999 ns at SS (0.314 ns at FF); 0.3232 ns on one pin in run 19 before the ECO's buffer | worst 0.2953 ns at SS | 20; 21 |
-| Port registers within 30 ps of their clock's mean (own check) | misses: 9 registers at SS, up to +39.5 ps (`u_tile_control.state`), and 8 at FF, up to +33.7 ps | misses: 283 registers at SS (281 `s_axis` skid registers up to +35.3 ps, `s_axil_awready` and `s_axil_wready` down to -38.7 ps) and 1 at FF (-37.3 ps) | 20; 21 |
-| Scan: every chain shifts without loss | 16 chains, 15,575 flops, pass | 16 chains, 15,575 flops, pass | 20; 21 |
-| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 20; 21 |
-| The short outline keeps the base's logic and pin order (`[frozen]`) | | pass: 0 logic and 0 pin-order changes, with the generated except list of reconnected scan inputs; `equiv` against the base's synthesized netlist passes | 21 |
-| The routed netlist matches the RTL (signoff `rtl`) | open (`tool:`): outputs, clocks and resets match; 349 register next states and 1 SRAM input differ; `make check-rtl-synth` passes | open (`tool:`), as in the base outline | 19, 20; 21 |
-| Sign-off verdict | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | `SIGNOFF FAIL`: 27 checks pass, `ir` fails (VSS 2.11%), `rtl` open under its `tool:` row | 20; 21 |
+| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +70.2 ps, TNS 0 | +70.2 ps, TNS 0 | 25 |
+| 800 MHz after global routing and repair | setup +2.7 ps on the platform's wire values, hold +8.0 ps on the scaled ones | setup +10.0 ps, hold +8.0 ps | 25 |
+| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +17.6 ps at SS in `func` (+9.7 before the ECO), hold +0.385 ps at FF; passes | setup +21.6 ps at SS in `func` (-7.5 before the ECO); hold +0.225 ps at FF and +4.7 ps at TT; misses hold at SS by 0.417 ps on one path | 25 |
+| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 25 |
+| About 50,000 placed cells (an estimate), at most 100,000 | 76,144 placed; 72,091 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03) | 75,374 placed, from the base's netlist | 25 |
+| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 25 |
+| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,268.7 um2 of cells, 46.1% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,193.4 um2 of cells | 25 |
+| Short outline: 7% of the height off the north edge | | 260.28 x 120.96 um; north pins moved down in order, the others in place | 25 |
+| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 25 |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 25 |
+| SLVT share at most 32% | 3.8% | 4.1% | 25 |
+| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after three checks | 0 violations after 6 passes, no overflow; ECO routes clean after four checks | 25 |
+| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.34% on VDD, 1.52% on VSS | 1.62% on VDD, 1.31% on VSS | 25 |
+| Idle power at most 15% of full-load standard-cell power | 9.1%: 2.147 mW of 23.697 mW in the standard cells (77.69 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.8%: 2.070 mW of 23.479 mW in the standard cells (77.46 mW in all at full load) | 25 |
+| Clock-pin slew at most 60 ps at TT; port skew | 50.71 ps; sign-off port skew 39.4 ps at SS against 62.5 ps; mean insertion 368.5 ps (`clk_core`) and 333.7 ps (`clk_cfg`) at SS | 45.62 ps; sign-off port skew 27.5 ps at SS against 62.5 ps; mean insertion 379.5 ps (`clk_core`) and 361.0 ps (`clk_cfg`) at SS | 25 |
+| Slew at most 0.32 ns at SS | worst 0.2999 ns at SS | worst 0.2937 ns at SS | 25 |
+| Port registers within 30 ps of their clock's mean (own check) | misses: 9 registers at SS, up to +39.5 ps (`u_tile_control.state`), and 8 at FF, up to +33.7 ps | misses: 1 register at FF, `u_stream_input.beat_high_plus[12]` at +30.6 ps; none at SS (283 in run 21) | 25 |
+| Scan: every chain shifts without loss | 16 chains, 15,575 flops, pass | 16 chains, 15,575 flops, pass | 25 |
+| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 25 |
+| The short outline keeps the base's logic and pin order (`[frozen]`) | | pass, with the generated except list of reconnected scan inputs; `equiv` passes | 25 |
+| The routed netlist matches the RTL (signoff `rtl`) | open (`tool:`): outputs, clocks and resets match; 349 register next states and 1 SRAM input differ; `make check-rtl-synth` passes | open (`tool:`), as in the base outline | 25 |
+| Sign-off verdict | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | `SIGNOFF FAIL`: 27 checks pass, `slack` fails (hold at SS, -0.417 ps, one path), `rtl` open under its `tool:` row | 25 |
 
 
 ## Status
@@ -114,15 +121,14 @@ Closed:
   nearer, but it halves the throughput below the goal of 7.9 symbols a cycle.
 - The bench, coverage, mutants, the four-state reset check and the reset
   tests, in CI.
-- The base outline, every sign-off check but `rtl` (runs 20 and 22): setup and hold
-  in both modes at every corner, slew, routing, DRC, LVS, IR drop, clocks,
-  power, the die-area goal, SLVT share and utilization, and the own checks
-  but the port window.
-- The short outline, from the base's final netlist (runs 19 and 21): legal
-  placement after the repair at global routing (run 11's DPL-0036 is gone),
-  routing clean, setup and hold in both modes at every corner, slew, the
-  die-area goal, `[frozen]` logic and pin order, `equiv`, and the pins against
-  the base's pin file.
+- The base outline, every sign-off check but `rtl` (runs 20, 22 and 25):
+  setup and hold in both modes at every corner, slew, routing, DRC, LVS, IR
+  drop, clocks, power, the die-area goal, SLVT share and utilization, and the
+  own checks but the port window.
+- The short outline, from the base's final netlist (run 25): every sign-off
+  check but `slack` (one hold path at SS) and `rtl`, among them IR drop
+  (1.31% on VSS), routing, slew, the die-area goal, `[frozen]` logic and pin
+  order, `equiv`, and the pins against the base's pin file.
 - Hand-off views of both outlines with their read-back check, seen to fail on
   four damaged copies.
 - The own checks, each seen to fail on a bad input: scan shift, clock
@@ -131,58 +137,47 @@ Closed:
   check on the synthesized netlist.
 
 Open:
+- The short outline's hold at SS: -0.417 ps on `scan_in[5]` to the first
+  flop of its chain, which the chain reorder clocks 51 ps after the port's
+  reference register (run 25). The ECO's sessions of one corner read it at
+  +1.27 ps before the ECO and listed only endpoints under 0 ps; after the
+  ECO, fill and the final extraction it arrives 1.7 ps earlier. Needed: a
+  margin in that list, or the sessions again after the final extraction. It
+  stands in `signoff/pending`.
+- The flow's own sessions read the SDC before the parasitics, so their port
+  budgets count from registers chosen on unextracted clock arrivals. Hold is
+  now judged in sessions that read them in sign-off's order; the ECO's main
+  session still repairs port hold against its own choice, and in run 25 gave
+  the short outline 25 delay cells behind the `s_axil` inputs, which
+  sign-off's order read as passing (not checked path by path).
 - Sign-off's `rtl` check on the routed netlist of either outline: 349
-  register next states and one SRAM input differ (run 19, as in run 16). The
+  register next states and one SRAM input differ (runs 19 to 25). The
   verdict changes with the scan inputs' connections alone (run 17, see
   Tools), so the row stands as `tool:` in `signoff/pending`, and
-  `make check-rtl-synth` (pass, run 19) with `equiv` (pass) stands in.
-- The own port-window check: nine control registers of the output cone at
-  SS, up to +39.5 ps from the `clk_core` mean against 30 ps, and eight at FF
-  (runs 19 and 20). They sit in the branch of the ungated registers, which
-  the tree builder delays to the slowest gated branch. Three tree-stage
+  `make check-rtl-synth` (pass) with `equiv` (pass) stands in. It was tried
+  again under signoff 1.6d in records 17 and 24 and in run 25, with the same
+  items.
+- The own port-window check. Base: nine control registers of the output cone
+  at SS, up to +39.5 ps from the `clk_core` mean against 30 ps, and eight at
+  FF (runs 20, 22 and 25). They sit in the branch of the ungated registers,
+  which the tree builder delays to the slowest gated branch. Three tree-stage
   changes were tried (runs 15 and 16) and none closed it; a tree of that
   branch with less spread has not been tried. Sign-off's port skew passes
-  (39.4 ps against 62.5). The short outline misses it on 283 registers at SS
-  (281 `s_axis` skid registers up to +35.3 ps, two `s_axil` ready registers
-  down to -38.7 ps) and one at FF (run 21), where its own tree put the west
-  input's registers late. The short outline's tree stage now takes the skid
-  registers' clock gate one buffer up its delay chain
-  (`flow/gdeflate_frontend_short/clock.tcl`): on a scratch build (record 23)
-  their spread went from +1.7..+30.5 ps at the tree stage to -17.6..+9.0 ps
-  at the cts stage on the estimate, while the ungated control registers there
-  read up to +33.5 ps at FF. No routed run has this change yet.
-- The short outline's static IR drop on VSS: 2.11% against 2% at the
-  code-length SRAM (run 21). The top's VSS M8 straps lie at y = 16.2 um and
-  every 21.6 um, so the last one inside the short die is at 102.6 um, and the
-  SRAM sits at 112.1 um near the north edge. The short outline's floorplan
-  now centres the SRAM on that strap (y = 97.2 to 108.4 um, record 23); sign-off's
-  `ir` check needs a routed database, and no routed run has this change yet.
-  It stands in `signoff/pending`.
-- One clean `make signoff` of both outlines at one commit, which release 1.0
-  needs: run 22 (`2233de5`) stopped in the short outline's ECO stage, whose
-  slew step put a buffer on each of 43 slow pins of one 72-sink net. The step
-  now gives the slow pins of one net a single `BUFx12` at their centre:
-  restarted at the ECO stage on run 22's routed short database, its
-  incremental route was clean after two routes, and sign-off's `electrical`
-  and `routing` checks passed on it (slew 0.2937 ns worst at SS; record 23).
-  Its `slack` check failed on one path, hold at SS (-5.7 ps) and TT
-  (-0.5 ps) from `scan_in[3]` to the first flop of its chain, which the
-  short outline's reorder clocks 57 ps after the port's reference register;
-  the flow repairs hold at FF, where the path passes, and its own session
-  reads the path at +1.84 ps at SS, likely because the port's reference
-  register (`at_mean_arrival`, nearest the mean at every loaded corner) is
-  chosen over the flow's two corners and over sign-off's three. It stands
-  in `signoff/pending`. The next clean run takes about four and a half hours at twelve
-  threads with `SIGNOFF_OUTLINE_JOBS=2`.
+  (39.4 ps against 62.5). Short: one register at FF,
+  `u_stream_input.beat_high_plus[12]` at +30.6 ps, and none at SS (run 25),
+  against 283 at SS and one at FF in run 21: the tree stage now feeds the
+  clock gates over port registers one buffer up their delay chains
+  (`flow/gdeflate_frontend_short/clock.tcl`). Sign-off's port skew passes
+  (27.5 ps).
 - Slew misses are mended in the ECO stage, not where they arise: the repair
   at global routing read run 19's 144 um scan wire at least 11% fast, past
-  its 10% slew margin, and the short outline's 72-sink net `_020670_` of run
-  22 past it as well. The margin is unchanged, so each such net takes an ECO
+  its 10% slew margin, and run 22's short outline's 72-sink net `_020670_`
+  past it as well. The margin is unchanged, so each such net takes an ECO
   buffer and one more incremental route.
-- The ECO's incremental route moved a corner-spacing marker to a neighbour
-  twice before it cleared in run 20; the stage stops after three rounds, and
-  run 22's 43 buffers in one small region still had markers there (record
-  22). A larger ECO may need more rounds or a wider reroute.
+- The ECO's incremental route holds the neighbours of the rerouted nets, and
+  its check in a session of its own then finds corner-spacing markers against
+  them; rounds that reroute both sides cleared them in three checks (base)
+  and four (short outline, run 25), and the stage stops after eight.
 - `make signoff-short` runs its own checks in sub-makes, which do not inherit
   `-o`: restarted over an older base database, as in run 21, they begin to
   rebuild the base, so those checks were run one by one there.
@@ -190,7 +185,7 @@ Open:
   drives logic as a chain's tail, and the reorder would then move that logic
   onto another flop. The short outline's tree script takes only a buffer that
   feeds the scan output alone; the base script is not yet changed. Runs 19
-  and 20 were not hit: their scan shift and gate-level runs pass.
+  to 25 were not hit: their scan shift and gate-level runs pass.
 - The reset tests repeat their after-reset checks in a dozen short runs, and
   register contents are random only at power-up (see the design review).
 
