@@ -260,6 +260,31 @@ dict for {name slack} $signoff_misses {
 }
 
 set eco_hold_cell HB1xp67_ASAP7_75t_[lindex $vt_flavours 0]
+
+# Delay cells ahead of an endpoint, up to three, until the command prefix met
+# holds for it, while setup through it keeps eco_setup_margin
+proc add_delay_cells {name met} {
+    global added eco_hold_cell eco_setup_margin
+    for {set count 0} {$count < 3} {incr count} {
+        if {[{*}$met $name]} break
+        incr added
+        insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $name] \
+            -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+        if {[get_property [get_pins $name] slack_max] < $eco_setup_margin} {
+            puts "eco: setup at $name under eco_setup_margin after its delay cell"
+            break
+        }
+    }
+}
+
+proc hold_met {name} {
+    return [expr {[get_property [get_pins $name] slack_min] >= 0}]
+}
+
+proc fast_hold_reached {target name} {
+    return [expr {[fast_hold_slack $name] >= $target}]
+}
+
 set endpoints [hold_endpoints]
 set slewed [slew_pins $eco_slew_limit]
 puts "eco: [llength $endpoints] hold endpoints, [dict size $signoff_targets] more in sign-off's sessions, [llength $slewed] pins over $eco_slew_limit ps of slew"
@@ -268,29 +293,10 @@ if {[llength $endpoints] || [dict size $signoff_targets] || [llength $slewed]} {
     source flow/lib/eco_route.tcl
     eco_route_begin
     foreach name $endpoints {
-        for {set count 0} {$count < 3} {incr count} {
-            set pin [get_pins $name]
-            if {[get_property $pin slack_min] >= 0} break
-            incr added
-            insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin \
-                -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-            if {[get_property [get_pins $name] slack_max] < $eco_setup_margin} {
-                puts "eco: setup at $name under eco_setup_margin after its delay cell"
-                break
-            }
-        }
+        add_delay_cells $name hold_met
     }
     dict for {name target} $signoff_targets {
-        for {set count 0} {$count < 3} {incr count} {
-            if {[fast_hold_slack $name] >= $target} break
-            incr added
-            insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $name] \
-                -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-            if {[get_property [get_pins $name] slack_max] < $eco_setup_margin} {
-                puts "eco: setup at $name under eco_setup_margin after its delay cell"
-                break
-            }
-        }
+        add_delay_cells $name [list fast_hold_reached $target]
         puts [format "eco: %s at %.2f ps at the fast corner, against %.2f ps" $name [fast_hold_slack $name] $target]
     }
     puts "eco: $added delay cells at [llength $endpoints] hold endpoints and [dict size $signoff_targets] of sign-off's"
