@@ -94,4 +94,5 @@ under the run's number.
    25   f201bca      short    6_final   +21.6      0         +0.2      0      0         92 SLVT, 25 hold cells, 4 ECO checks
    25   f201bca      short    signoff   +21.6      0         +0.2      0      0         SIGNOFF FAIL: SS hold -0.42 on scan_in[5]
    25   90423ad      base     3_global  .          .         .         .      .         CI passed, 15 min 44 s on 12 cores
+   25   9629400      base     3_global  .          .         .         .      .         CI passed, 17 min 15 s on 3 cores
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================
