@@ -74,6 +74,9 @@ proc corner_libs {tag} {
 
 set corners {slow SS fast FF}
 
+# Hand-off views and the ECO's hold sessions add the typical corner
+set view_corners {slow SS typical TT fast FF}
+
 # =============================================================================
 # Synthesis
 # =============================================================================

@@ -201,14 +201,21 @@ proc group_buffer {names cell index} {
 # and fast together, and on the short outline it read a scan input's hold
 # +1.84 ps at the slow corner where sign-off read -5.7 ps at SS (record 24).
 # The sessions read the design as the swaps above left it, run side by side,
-# and give each register endpoint under 0 ps with its slack.
+# and give each register endpoint under eco_signoff_hold_margin with its slack.
+# The margin covers what the ECO itself moves: on the short outline a scan
+# input read +1.27 ps at SS here and -0.42 ps in sign-off after the ECO's
+# cells and routes, its data 1.7 ps earlier (record 25). With 3 ps, run 25's
+# routed databases list 10 endpoints at FF on the base, and 4 at FF and
+# this one at SS on the short.
+set eco_signoff_hold_margin 3.0
+
 proc signoff_hold_misses {} {
-    global out_dir
+    global out_dir eco_signoff_hold_margin view_corners
     write_db $out_dir/5_eco_swapped.odb
     set threads $::env(FLOW_THREADS)
     set ::env(FLOW_THREADS) [expr {max(1, $threads / 6)}]
     set sessions {}
-    foreach corner {slow typical fast} {
+    foreach corner [dict keys $view_corners] {
         foreach mode {func shift} {
             set list $out_dir/5_eco_hold.$corner.$mode
             file delete $list
@@ -217,6 +224,7 @@ proc signoff_hold_misses {} {
             set ::env(FLOW_HOLD_STAGE)  5_eco_swapped
             set ::env(FLOW_HOLD_SPEF)   $out_dir/5_route.spef
             set ::env(FLOW_HOLD_LIST)   $list
+            set ::env(FLOW_HOLD_MARGIN) $eco_signoff_hold_margin
             set log $out_dir/logs/5_eco_hold_$corner.$mode
             lappend sessions $list [open |[list [info nameofexecutable] -no_init -no_splash -exit \
                 -threads $::env(FLOW_THREADS) -log $log.log flow/lib/hold_corner.tcl > $log.out 2>@1] w]
@@ -248,9 +256,8 @@ proc fast_hold_slack {name} {
 }
 
 # Each such endpoint takes delay cells until its hold slack at the fast corner,
-# where the cells are quickest, has risen by its worst miss and
-# eco_signoff_hold_margin, up to three cells
-set eco_signoff_hold_margin 1.0
+# where the cells are quickest, has risen to reach eco_signoff_hold_margin at
+# its worst session, up to three cells
 set signoff_misses [signoff_hold_misses]
 set signoff_targets [dict create]
 dict for {name slack} $signoff_misses {

@@ -10,12 +10,13 @@
 # SS session (record 23). This session loads one corner and one mode as
 # sign-off does, and reads the parasitics before the SDC, as sign-off does, so
 # that the reference register is chosen on extracted clock arrivals. It writes
-# each register endpoint under 0 ps, with its slack in ps, to FLOW_HOLD_LIST.
+# each register endpoint under FLOW_HOLD_MARGIN ps, with its slack in ps, to
+# FLOW_HOLD_LIST.
 source flow/lib/open.tcl
 
-set view_corners {slow SS typical TT fast FF}
 set corner $::env(FLOW_HOLD_CORNER)
 set mode   $::env(FLOW_HOLD_MODE)
+set margin $::env(FLOW_HOLD_MARGIN)
 set corners [dict create $corner [dict get $view_corners $corner]]
 set sdc_file [file normalize constraints/$design.$mode.sdc]
 
@@ -25,14 +26,21 @@ read_spef $::env(FLOW_HOLD_SPEF)
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# A full list may have left endpoints out, so it fails the session
+set limit 2000
+set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count $limit \
+               -endpoint_path_count 1 -slack_max $margin]
+if {[llength $paths] >= $limit} {
+    error "hold_corner: $limit or more endpoints under $margin ps at $corner in mode $mode"
+}
+
 set handle [open $::env(FLOW_HOLD_LIST) w]
 set count 0
-foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max 0] {
+foreach path $paths {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} continue
     puts $handle [format "%s %.2f" [get_full_name $pin] [get_property $path slack]]
     incr count
 }
 close $handle
-puts "hold_corner: $count register endpoints under 0 ps at $corner in mode $mode"
+puts "hold_corner: $count register endpoints under $margin ps at $corner in mode $mode"

@@ -11,9 +11,6 @@ set view     $::env(FLOW_VIEW)
 file mkdir $view_dir
 set_thread_count $::env(FLOW_THREADS)
 
-# The flow times at slow and fast only; the views add the typical corner
-set view_corners {slow SS typical TT fast FF}
-
 # =============================================================================
 # Abstract and pin file
 # =============================================================================
