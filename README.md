@@ -14,100 +14,85 @@ outlines: the base outline (260.28 x 130.14 um) and the short outline
 
 ![Routed short outline](runs/figures/route_short.png)
 
-The pictures show the final databases of run 25 (`scripts/layout_picture.tcl`,
+The pictures show the final databases of run 26 (`scripts/layout_picture.tcl`,
 as `make picture PICTURE_STAGE=6_final` and `make picture-short` run it) by
 cell class: SRAM macros (dark), flops (green), logic (blue), buffers
 (orange), clock gates (magenta) and clock buffers.
 
-## Release 1.0 (candidate, not tagged)
+## Release 1.0
 
-Release 1.0 needs one `make signoff` of both outlines from a clean checkout
-with a sign-off of each. Run 25 (record `runs/25_release.rst`) is the latest
-such run, and no commit is tagged `v1.0`: the short outline fails sign-off
-on one hold path by 0.42 ps, and the run came in two parts.
-
-- Run 25 ran `make signoff THREADS=12 CPUS=0-11 SIGNOFF_JOBS=12
-  SIGNOFF_RECORD=--record SIGNOFF_OUTLINE_JOBS=2` first in a clean clone of
-  `8170225` with an empty `build/` folder, which built the base outline to
-  its routed database and stopped in the base's ECO stage on a round rule
-  that `f201bca` then dropped; then in a clean clone of `f201bca` given that
-  build folder, where every stage whose content stamp matched was kept and
-  `make` went on from the base's ECO stage to both sign-offs. The two commits
-  differ in the ECO's round rule alone. No tracked file of either clone was
-  changed while its part ran (record 25 names one untracked probe script
-  that stood in the second clone for two seconds).
-- Run 22 (`2233de5`) was one uninterrupted `make signoff` of both outlines
-  from a clean clone; its base outline gave the same figures as run 25 in
-  every digit, and its short outline stopped in the ECO stage.
+Release 1.0 is commit `7b9dfcc`, tagged `v1.0`. Run 26 (record
+`runs/26_release.rst`) built and signed off both outlines from it in one
+`make signoff THREADS=12 CPUS=0-11 SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record
+SIGNOFF_OUTLINE_JOBS=2`, in a clean clone with an empty `build/` folder and
+no change to the clone while it ran (the run's own `--record` renews
+`runs/signoff.csv`), from 03:44 to 08:12 UTC on 2026-12-26.
 
 Signed off: neither outline gives `SIGNOFF PASS`.
 
-- Base outline (runs 22 and 25): `SIGNOFF OPEN`. 28 checks pass; the one
-  open item is the `rtl` check, under its `tool:` row (see Tools).
-- Short outline (run 25): `SIGNOFF FAIL`. 27 checks pass, `rtl` stands open
-  under its `tool:` row, and `slack` fails on hold at SS in both modes on one
-  path, `scan_in[5]` to the first flop of its chain, by 0.417 ps. The row now
-  stands in `signoff/pending`, and `signoff run --only slack` on the same
-  database gives `OPEN` with it; the fix is not yet made (see Open).
+- Base outline: `SIGNOFF OPEN`. 28 checks pass; the one open item is the
+  `rtl` check, under its `tool:` row (see Tools).
+- Short outline: `SIGNOFF OPEN`. 28 checks pass, among them `slack` (run
+  25 failed it on one hold path at SS by 0.417 ps), `[frozen]` and `equiv`;
+  the one open item is the `rtl` check, under its `tool:` row.
 
 Both outlines miss the specification's own 30 ps port window
 (`scripts/clock_skew.tcl`): the base outline on nine control registers of
-the output cone at SS (up to +39.5 ps) and eight at FF (up to +33.7 ps), the
-short outline on one register at FF (`u_stream_input.beat_high_plus[12]`,
-+30.6 ps) and none at SS, where run 21 had 283. Sign-off's port skew passes
-in both.
+the output cone at SS (up to +39.5 ps) and eight at FF (up to +33.7 ps),
+the short outline on one register at FF
+(`u_stream_input.beat_high_plus[12]`, +30.3 ps) and none at SS. Sign-off's
+port skew passes in both.
 
-Changes since run 22 (records 23 to 25):
+Release notes:
 
-- The ECO stage times hold as sign-off does, each corner and mode in an
-  OpenROAD session of its own that reads the parasitics before the SDC
-  (`flow/lib/hold_corner.tcl`), and gives delay cells to each endpoint that
-  those sessions read under 0 ps. The flow's own sessions read the SDC before
-  the parasitics, so `at_mean_arrival` chose the ports' reference registers
-  on unextracted clock arrivals: on run 22's short outline a scan input's
-  hold read +1.84 ps at the slow corner there and -5.7 ps in sign-off, and
-  the sessions of one corner read -5.70 ps (record 24).
-- The ECO's incremental route runs up to eight check-and-reroute rounds
-  (three before): run 25's short outline needed four.
-- The ECO gives the slow pins of one net a single buffer at their centre
-  (record 23): run 22's short outline had stopped on 43 buffers on one net.
-- The short outline centres the code-length SRAM on the top's last VSS strap
-  inside its die (VSS drop 2.11% in run 21, 1.31% in run 25), and its tree
-  stage moves the clock gates over port registers one buffer up their delay
-  chains.
+- Function: the full RTL at `SLOTS = 8`, frozen at `726c287`; 7.9983 symbols
+  a cycle on the bench, coverage 99.65% of lines and 99.60% of branches, 30
+  of 30 mutants killed.
+- Base outline, 260.28 x 130.14 um, and the short outline, 260.28 x
+  120.96 um, from the base's final netlist with the north pins moved down in
+  order and the others in place.
+- Hand-off views of each outline (`make views`): GDS, LEF abstract, Liberty
+  models at SS, TT and FF each written in a session of its own, netlist,
+  SPEF, the SDC of modes `func` and `shift`, and the pin file; read back by
+  `make check-views`.
+- Since run 25: the ECO's hold sessions of one corner list every endpoint
+  under 3 ps, not only those under 0 ps, and give each one delay cells until
+  it reads 3 ps at the fast corner (record 26). This closed the short
+  outline's hold at SS (run 25: -0.417 ps) and raised the base's hold at FF
+  from +0.385 to +3.077 ps.
+- Both outlines give `SIGNOFF OPEN` with the `rtl` rows alone; the port
+  window misses above and the items under Open stand at the release.
 
 ## Targets and results
 
 The table compares the specification's targets with what was measured, for
-each outline. Figures come from run 25: the base outline at `f201bca` (its
-stages up to routing built at `8170225`, whose scripts for them are the
-same), equal in every digit to runs 20 and 22; the short outline at
-`f201bca`.
+each outline. Figures come from run 26 at `7b9dfcc` (release 1.0), both
+outlines from the one `make signoff`.
 
 | Target (specification) | Base outline | Short outline | Runs |
 |---|---|---|---|
-| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +70.2 ps, TNS 0 | +70.2 ps, TNS 0 | 25 |
-| 800 MHz after global routing and repair | setup +2.7 ps on the platform's wire values, hold +8.0 ps on the scaled ones | setup +10.0 ps, hold +8.0 ps | 25 |
-| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +17.6 ps at SS in `func` (+9.7 before the ECO), hold +0.385 ps at FF; passes | setup +21.6 ps at SS in `func` (-7.5 before the ECO); hold +0.225 ps at FF and +4.7 ps at TT; misses hold at SS by 0.417 ps on one path | 25 |
-| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 25 |
-| About 50,000 placed cells (an estimate), at most 100,000 | 76,144 placed; 72,091 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03) | 75,374 placed, from the base's netlist | 25 |
-| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 25 |
-| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,268.7 um2 of cells, 46.1% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,193.4 um2 of cells | 25 |
-| Short outline: 7% of the height off the north edge | | 260.28 x 120.96 um; north pins moved down in order, the others in place | 25 |
-| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 25 |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 25 |
-| SLVT share at most 32% | 3.8% | 4.1% | 25 |
-| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after three checks | 0 violations after 6 passes, no overflow; ECO routes clean after four checks | 25 |
-| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.34% on VDD, 1.52% on VSS | 1.62% on VDD, 1.31% on VSS | 25 |
-| Idle power at most 15% of full-load standard-cell power | 9.1%: 2.147 mW of 23.697 mW in the standard cells (77.69 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.8%: 2.070 mW of 23.479 mW in the standard cells (77.46 mW in all at full load) | 25 |
-| Clock-pin slew at most 60 ps at TT; port skew | 50.71 ps; sign-off port skew 39.4 ps at SS against 62.5 ps; mean insertion 368.5 ps (`clk_core`) and 333.7 ps (`clk_cfg`) at SS | 45.62 ps; sign-off port skew 27.5 ps at SS against 62.5 ps; mean insertion 379.5 ps (`clk_core`) and 361.0 ps (`clk_cfg`) at SS | 25 |
-| Slew at most 0.32 ns at SS | worst 0.2999 ns at SS | worst 0.2937 ns at SS | 25 |
-| Port registers within 30 ps of their clock's mean (own check) | misses: 9 registers at SS, up to +39.5 ps (`u_tile_control.state`), and 8 at FF, up to +33.7 ps | misses: 1 register at FF, `u_stream_input.beat_high_plus[12]` at +30.6 ps; none at SS (283 in run 21) | 25 |
-| Scan: every chain shifts without loss | 16 chains, 15,575 flops, pass | 16 chains, 15,575 flops, pass | 25 |
-| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 25 |
-| The short outline keeps the base's logic and pin order (`[frozen]`) | | pass, with the generated except list of reconnected scan inputs; `equiv` passes | 25 |
-| The routed netlist matches the RTL (signoff `rtl`) | open (`tool:`): outputs, clocks and resets match; 349 register next states and 1 SRAM input differ; `make check-rtl-synth` passes | open (`tool:`), as in the base outline | 25 |
-| Sign-off verdict | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | `SIGNOFF FAIL`: 27 checks pass, `slack` fails (hold at SS, -0.417 ps, one path), `rtl` open under its `tool:` row | 25 |
+| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +70.2 ps, TNS 0 | +70.2 ps, TNS 0 | 26 |
+| 800 MHz after global routing and repair | setup +2.7 ps on the platform's wire values, hold +8.0 ps on the scaled ones | setup +10.0 ps, hold +8.0 ps | 26 |
+| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +17.6 ps at SS in `func` (+9.7 before the ECO); hold +7.16 ps at SS, +10.0 ps at TT, +3.08 ps at FF; passes | setup +14.9 ps at SS in `func` (-0.7 before the ECO); hold +13.96 ps at SS, +10.8 ps at TT, +2.94 ps at FF; passes | 26 |
+| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 26 |
+| About 50,000 placed cells (an estimate), at most 100,000 | 76,152 placed; 72,091 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03) | 75,391 placed, from the base's netlist | 26 |
+| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 26 |
+| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,269.2 um2 of cells, 46.1% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,194.4 um2 of cells | 26 |
+| Short outline: 7% of the height off the north edge | | 260.28 x 120.96 um; north pins moved down in order (9.180 um), the others in place | 26 |
+| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 26 |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 26 |
+| SLVT share at most 32% | 3.8% | 4.0% | 26 |
+| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after three checks | 0 violations after 6 passes, no overflow; ECO routes clean after two checks | 26 |
+| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.34% on VDD, 1.52% on VSS | 1.62% on VDD, 1.31% on VSS | 26 |
+| Idle power at most 15% of full-load standard-cell power | 9.1%: 2.147 mW of 23.697 mW in the standard cells (77.69 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.8%: 2.070 mW in the standard cells (77.46 mW in all at full load) | 26 |
+| Clock-pin slew at most 60 ps at TT; port skew | 50.71 ps; sign-off port skew 39.4 ps at SS against 62.5 ps; mean insertion 368.5 ps (`clk_core`) and 333.7 ps (`clk_cfg`) at SS | 45.64 ps; sign-off port skew 27.0 ps at SS against 62.5 ps; mean insertion 379.7 ps (`clk_core`) and 361.2 ps (`clk_cfg`) at SS | 26 |
+| Slew at most 0.32 ns at SS | worst 0.2999 ns at SS | worst 0.2982 ns at SS | 26 |
+| Port registers within 30 ps of their clock's mean (own check) | misses: 9 registers at SS, up to +39.5 ps (`u_tile_control.state`), and 8 at FF, up to +33.7 ps | misses: 1 register at FF, `u_stream_input.beat_high_plus[12]` at +30.3 ps; none at SS | 26 |
+| Scan: every chain shifts without loss | 16 chains, 15,575 flops, pass | 16 chains, 15,575 flops, pass | 26 |
+| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 26 |
+| The short outline keeps the base's logic and pin order (`[frozen]`) | | pass, with the generated except list of reconnected scan inputs; `equiv` passes | 26 |
+| The routed netlist matches the RTL (signoff `rtl`) | open (`tool:`): outputs, clocks and resets match; 349 register next states and 1 SRAM input differ; `make check-rtl-synth` passes | open (`tool:`), as in the base outline | 26 |
+| Sign-off verdict | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | 26 |
 
 
 ## Status
@@ -117,58 +102,60 @@ Closed:
   by item), integration notes and the reference model with its generated
   cases.
 - The full RTL at `SLOTS = 8`, frozen at `726c287`. The cell estimate of
-  about 50,000 is missed at 76,144 placed cells; `SLOTS = 4` would come
-  nearer, but it halves the throughput below the goal of 7.9 symbols a cycle.
+  about 50,000 is missed at 76,152 placed cells (run 26); `SLOTS = 4` would
+  come nearer, but it halves the throughput below the goal of 7.9 symbols a
+  cycle.
 - The bench, coverage, mutants, the four-state reset check and the reset
   tests, in CI.
-- The base outline, every sign-off check but `rtl` (runs 20, 22 and 25):
+- The base outline, every sign-off check but `rtl` (runs 20, 22, 25 and 26):
   setup and hold in both modes at every corner, slew, routing, DRC, LVS, IR
   drop, clocks, power, the die-area goal, SLVT share and utilization, and the
   own checks but the port window.
-- The short outline, from the base's final netlist (run 25): every sign-off
-  check but `slack` (one hold path at SS) and `rtl`, among them IR drop
-  (1.31% on VSS), routing, slew, the die-area goal, `[frozen]` logic and pin
-  order, `equiv`, and the pins against the base's pin file.
-- Hand-off views of both outlines with their read-back check, seen to fail on
-  four damaged copies.
+- The short outline, from the base's final netlist (run 26): every sign-off
+  check but `rtl`, among them hold at every corner (run 25 missed it at SS
+  by 0.417 ps), IR drop, routing, slew, the die-area goal, `[frozen]` logic
+  and pin order, `equiv`, and the pins against the base's pin file.
+- Release 1.0 (`v1.0` at `7b9dfcc`): both outlines built and signed off in
+  one `make signoff` from a clean checkout (run 26).
+- Hand-off views of both outlines, each Liberty model from a session of one
+  corner, with their read-back check, seen to fail on four damaged copies.
 - The own checks, each seen to fail on a bad input: scan shift, clock
   insertion and skew, SLVT share and outline, idle power, four-state reset,
   views, the short outline's pins, the `[frozen]` except list and the `rtl`
   check on the synthesized netlist.
 
 Open:
-- The short outline's hold at SS: -0.417 ps on `scan_in[5]` to the first
-  flop of its chain, which the chain reorder clocks 51 ps after the port's
-  reference register (run 25). The ECO's sessions of one corner read it at
-  +1.27 ps before the ECO and listed only endpoints under 0 ps; after the
-  ECO, fill and the final extraction it arrives 1.7 ps earlier. Needed: a
-  margin in that list, or the sessions again after the final extraction. It
-  stands in `signoff/pending`.
-- The flow's own sessions read the SDC before the parasitics, so their port
-  budgets count from registers chosen on unextracted clock arrivals. Hold is
-  now judged in sessions that read them in sign-off's order; the ECO's main
-  session still repairs port hold against its own choice, and in run 25 gave
-  the short outline 25 delay cells behind the `s_axil` inputs, which
-  sign-off's order read as passing (not checked path by path).
-- Sign-off's `rtl` check on the routed netlist of either outline: 349
-  register next states and one SRAM input differ (runs 19 to 25). The
-  verdict changes with the scan inputs' connections alone (run 17, see
-  Tools), so the row stands as `tool:` in `signoff/pending`, and
-  `make check-rtl-synth` (pass) with `equiv` (pass) stands in. It was tried
-  again under signoff 1.6d in records 17 and 24 and in run 25, with the same
-  items.
+- Neither outline gives `SIGNOFF PASS`: sign-off's `rtl` check on the routed
+  netlist of either outline finds 349 register next states and one SRAM
+  input different (runs 19 to 26). The verdict changes with the scan inputs'
+  connections alone (run 17, see Tools), so the row stands as `tool:` in
+  `signoff/pending`, and `make check-rtl-synth` (pass) with `equiv` (pass)
+  stands in. It was tried again under signoff 1.6d in records 17 and 24 and
+  in runs 25 and 26, with the same items.
 - The own port-window check. Base: nine control registers of the output cone
   at SS, up to +39.5 ps from the `clk_core` mean against 30 ps, and eight at
-  FF (runs 20, 22 and 25). They sit in the branch of the ungated registers,
-  which the tree builder delays to the slowest gated branch. Three tree-stage
-  changes were tried (runs 15 and 16) and none closed it; a tree of that
-  branch with less spread has not been tried. Sign-off's port skew passes
-  (39.4 ps against 62.5). Short: one register at FF,
-  `u_stream_input.beat_high_plus[12]` at +30.6 ps, and none at SS (run 25),
+  FF (runs 20, 22, 25 and 26). They sit in the branch of the ungated
+  registers, which the tree builder delays to the slowest gated branch. Three
+  tree-stage changes were tried (runs 15 and 16) and none closed it; a tree
+  of that branch with less spread has not been tried. Sign-off's port skew
+  passes (39.4 ps against 62.5). Short: one register at FF,
+  `u_stream_input.beat_high_plus[12]` at +30.3 ps, and none at SS (run 26),
   against 283 at SS and one at FF in run 21: the tree stage now feeds the
   clock gates over port registers one buffer up their delay chains
   (`flow/gdeflate_frontend_short/clock.tcl`). Sign-off's port skew passes
-  (27.5 ps).
+  (27.0 ps).
+- The flow's own sessions read the SDC before the parasitics, so their port
+  budgets count from registers chosen on unextracted clock arrivals. Hold is
+  judged for the ECO in sessions that read them in sign-off's order; the
+  ECO's main session still repairs port hold against its own choice, and in
+  run 26 gave the short outline's 19 endpoints behind the `s_axil` inputs
+  delay cells that none of those sessions asked for. The flow's final report
+  of the short outline reads -0.2 ps of hold on such a path, which sign-off
+  passes.
+- The ECO's session reads the nets of new delay cells without parasitics, so
+  a cell at the far end of a long wire reads as lowering the path's slack
+  and the endpoint can take up to three cells where sign-off needs fewer
+  (record 26; not measured path by path).
 - Slew misses are mended in the ECO stage, not where they arise: the repair
   at global routing read run 19's 144 um scan wire at least 11% fast, past
   its 10% slew margin, and run 22's short outline's 72-sink net `_020670_`
@@ -177,7 +164,7 @@ Open:
 - The ECO's incremental route holds the neighbours of the rerouted nets, and
   its check in a session of its own then finds corner-spacing markers against
   them; rounds that reroute both sides cleared them in three checks (base)
-  and four (short outline, run 25), and the stage stops after eight.
+  and two (short outline) in run 26, and the stage stops after eight.
 - `make signoff-short` runs its own checks in sub-makes, which do not inherit
   `-o`: restarted over an older base database, as in run 21, they begin to
   rebuild the base, so those checks were run one by one there.
@@ -185,7 +172,7 @@ Open:
   drives logic as a chain's tail, and the reorder would then move that logic
   onto another flop. The short outline's tree script takes only a buffer that
   feeds the scan output alone; the base script is not yet changed. Runs 19
-  to 25 were not hit: their scan shift and gate-level runs pass.
+  to 26 were not hit: their scan shift and gate-level runs pass.
 - The reset tests repeat their after-reset checks in a dozen short runs, and
   register contents are random only at power-up (see the design review).
 
@@ -227,7 +214,7 @@ routed one; `make check-rtl-synth-bad` changes one gate and must fail.
 | `make place THREADS=8` | Synthesis, floorplan with scan, placement and timing repair of the base outline |
 | `make tree cts route eco finish gds` | Clock tree, repair, routing with repair at global routing, the ECO on the routed database (threshold swaps, then hold delay cells routed in incrementally), fill, GDS |
 | `make short-cts short-gds` | The short outline from the base's final netlist: floorplan at 260.28 x 120.96 um, placement, tree, routing, ECO and GDS |
-| `make signoff` | Builds both outlines to GDS from a clean checkout and signs them off, one after the other: `signoff run` in full, the idle window's power, the views and the own checks with their bad inputs. `SIGNOFF_OUTLINES=base` leaves the short outline out; `SIGNOFF_OUTLINE_JOBS=2` lays the short outline out during the base's sign-off and own checks (run 22: the short's router peaked at 32.0 GB beside them on the 47 GB machine; in run 19 a third job beside them got it killed); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. Outside CI: at twelve threads the base took 1 h 40 to 2 h 4 min to GDS and 20 min of `signoff run`, the short outline's layout about 2 h (runs 19 to 22), with up to 32 GB in detailed routing |
+| `make signoff` | Builds both outlines to GDS from a clean checkout and signs them off, one after the other: `signoff run` in full, the idle window's power, the views and the own checks with their bad inputs. `SIGNOFF_OUTLINES=base` leaves the short outline out; `SIGNOFF_OUTLINE_JOBS=2` lays the short outline out during the base's sign-off and own checks (run 22: the short's router peaked at 32.0 GB beside them on the 47 GB machine; in run 19 a third job beside them got it killed); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. Outside CI: at twelve threads the base took 1 h 40 to 2 h 4 min to GDS and 20 min of `signoff run`, the short outline's layout about 2 h (runs 19 to 26; run 26: 1 h 53 min to the base's GDS, 2 h 4 min for the short layout, 4 h 28 min for the whole `make signoff`), with up to 32.4 GB in detailed routing |
 | `make signoff-short` | The short outline's sign-off (`signoff/gdeflate_frontend_short.toml`, with its `[frozen]` table against the base's final netlist) and own checks |
 | `make views OUTLINE=base\|short` | Hand-off views of an outline's final database in `build/flow/OUTLINE/views/`: GDS, netlist, SPEF at each corner, the SDC of modes `func` and `shift`, the abstract LEF, Liberty models at SS, TT and FF (a session each), and the pin file; `make views-short` calls it for the short outline |
 | `make check-views check-views-bad` | Reads the views back and compares their pins and arcs; the bad target damages copies (a LEF pin, a fast-corner arc, a typical arc without its related pin, a fast model with slow delays) and passes only if the check fails on each; `make check-views-short` does both for the short outline |
