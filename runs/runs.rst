@@ -102,4 +102,5 @@ under the run's number.
    26   7b9dfcc      short    5_route   -0.7       -0.7      -25.1     0      0         Extracted before the ECO; DRT 1 h 13 min
    26   7b9dfcc      short    6_final   +14.9      0         -0.2      0      0         66 SLVT, 42 hold cells, 2 ECO checks
    26   7b9dfcc      short    signoff   +14.9      0         +2.9      0      0         SIGNOFF OPEN: 28 pass, rtl tool row
+   26   fead63d      base     3_global  .          .         .         .      .         CI passed, 13 min 50 s on 15 cores
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================
