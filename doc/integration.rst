@@ -105,7 +105,8 @@ enables of their output registers directly, because a ready seen a cycle late
 would lose or repeat a transfer. Every output is driven by a register beside
 its pin. The sign-off skew at the port registers was 39.4 ps against a limit of
 62.5 ps in the base outline (runs 20, 25 and 26) and 27.0 ps in the short
-outline (run 26). The specification's own window of 30 ps around the clock's mean is
+outline (run 26). The specification's own window of 30 ps around the clock's
+mean is
 missed by nine control registers of the output cone in the base outline, up
 to +39.5 ps at the slow corner and +33.7 ps at the fast corner (runs 20, 25
 and 26), and by one register at the fast corner in the short outline
@@ -134,8 +135,8 @@ block's insertion delay below.
    ===========================  ================  ================  ===========================
 
 Insertion is the mean arrival at the registers from the clock pin. The worst
-clock-pin slew at the typical corner was 50.71 ps in the base outline (runs 20
-to 26) and 45.64 ps in the short outline (run 26), against the specification's
+clock-pin slew at the typical corner was 50.71 ps in the base outline (runs 20,
+22, 25 and 26) and 45.64 ps in the short outline (run 26), against the specification's
 60 ps. In the base outline ``clk_cfg`` arrives 34.7 ps before ``clk_core`` at
 the slow corner and 7.9 ps after it at the fast corner (run 20). The top
 balances its clock network against these figures of the outline it places.
@@ -194,7 +195,7 @@ The specification's limit of 2% static IR drop per rail is the block's share
 of the chip's budget. It covers the drop from the M8 crossings to the cells,
 and the drops of the levels add, so the top must hold its own drop down to the
 M8 straps within the chip's budget less 2%. The block's drop was 1.34% on
-``VDD`` and 1.52% on ``VSS`` in the base outline (runs 20 to 26) and 1.62% on
+``VDD`` and 1.52% on ``VSS`` in the base outline (runs 20, 25 and 26) and 1.62% on
 ``VDD`` and 1.31% on ``VSS`` in the short outline (runs 25 and 26; 2.11% on
 ``VSS`` in run 21, before its code-length SRAM moved onto a ``VSS`` strap),
 with 4 mW in each 64x256 macro, 2 mW in each 128x64
@@ -257,12 +258,14 @@ boundary are listed below.
    ===========================  ====================================================
 
 The short outline was routed and signed off in run 26 (release 1.0), placed
-again from the base's final netlist of the same run. Its netlist keeps the base's logic and
+again from the base's final netlist of the same run. Its netlist keeps the
+base's logic and
 pin order (sign-off's ``[frozen]`` check, with the scan inputs that the chain
 reorder reconnects listed as exceptions) and is proved equivalent to the
 base's synthesized netlist. Setup, hold at every corner (+2.94 ps at FF the
 worst), slew, clocks, routing, DRC, LVS and IR drop pass; run 25 had missed
-hold at SS by 0.417 ps on one scan-input path. The top's last ``VSS`` strap inside
+hold at SS by 0.417 ps on one scan-input path. The top's last ``VSS`` strap
+inside
 the short die lies at y = 102.6 um, and the floorplan centres the
 code-length SRAM on it: the drop on ``VSS`` went from 2.11% (run 21, SRAM
 near the north edge) to 1.31% (runs 25 and 26).

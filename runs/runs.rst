@@ -95,6 +95,8 @@ under the run's number.
    25   f201bca      short    signoff   +21.6      0         +0.2      0      0         SIGNOFF FAIL: SS hold -0.42 on scan_in[5]
    25   90423ad      base     3_global  .          .         .         .      .         CI passed, 15 min 44 s on 12 cores
    25   9629400      base     3_global  .          .         .         .      .         CI passed, 17 min 15 s on 3 cores
+   26   7b9dfcc      short    signoff   +21.6      0         +3.2      .      0         Margin ECO trial on run 25's route, --only
+   26   7b9dfcc      base     5_eco     .          .         .         .      .         Trial on run 25's route: killed for memory
    26   7b9dfcc      base     3_global  .          .         .         .      .         CI passed, 16 min on 3 cores
    26   7b9dfcc      base     5_route   +9.7       0         -5.4      0      0         Clean clone, both outlines, one make
    26   7b9dfcc      base     6_final   +17.6      0         +3.1      0      0         8 hold cells under the 3 ps margin

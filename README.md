@@ -56,10 +56,12 @@ Release notes:
   SPEF, the SDC of modes `func` and `shift`, and the pin file; read back by
   `make check-views`.
 - Since run 25: the ECO's hold sessions of one corner list every endpoint
-  under 3 ps, not only those under 0 ps, and give each one delay cells until
-  it reads 3 ps at the fast corner (record 26). This closed the short
-  outline's hold at SS (run 25: -0.417 ps) and raised the base's hold at FF
-  from +0.385 to +3.077 ps.
+  under 3 ps, not only those under 0 ps, and give each one delay cells, up
+  to three, until its fast-corner slack has risen by what the sessions read
+  it short of 3 ps (record 26). The short outline's path that failed at SS in
+  run 25 (-0.417 ps) was listed and given cells, and sign-off now passes hold
+  there at every corner; the base's hold at FF went from +0.385 to
+  +3.077 ps.
 - Both outlines give `SIGNOFF OPEN` with the `rtl` rows alone; the port
   window misses above and the items under Open stand at the release.
 
