@@ -115,4 +115,10 @@ under the run's number.
    27   9df2012      base     3_global  .          .         .         .      .         CI passed, 18 min on 4 cores beside run C
    27   74942f6      short    4_tree    .          .         .         .      .         B's leaves on the short tree: none out (estimate)
    27   74942f6      base     3_global  .          .         .         .      .         CI passed, 19 min on 7 cores beside a trial
+   28   8f7b875      base     4_tree    -95.6      -1,568.4  -78.1     .      .         Clean clone; 5 port leaves, none out
+   28   8f7b875      base     6_final   +11.8      0         +3.2      0      0         Equals trial B of record 27; 6 hold cells
+   28   8f7b875      base     signoff   +11.8      0         +3.2      0      0         SIGNOFF OPEN, rtl row; own checks pass
+   28   8f7b875      short    4_tree    -85.6      -2,402.3  -49.0     .      .         4 port leaves, none out (estimate)
+   28   8f7b875      short    5_route   +0.8       0         -9.2      0      0         Extracted; port window passes
+   28   8f7b875      short    5_eco     +12.4      0         -2.2      0      .         Stopped: 2 markers after 8 route checks
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

@@ -5,19 +5,19 @@ gdeflate_frontend,bench_load_end_ns,9331.9
 gdeflate_frontend,bench_load_start_ns,6903.1
 gdeflate_frontend,bench_symbols_per_cycle,7.9983
 gdeflate_frontend,bench_tile_symbols_per_cycle,6.163
-gdeflate_frontend,cell_area_um2,12269.2
+gdeflate_frontend,cell_area_um2,12272.6
 gdeflate_frontend,core_area_um2,33034.2
 gdeflate_frontend,die_area_um2,33872.8
 gdeflate_frontend,excepted_endpoints,8
 gdeflate_frontend,exceptions,9
-gdeflate_frontend,hold_slack_ns,0.003077
+gdeflate_frontend,hold_slack_ns,0.003164
 gdeflate_frontend,max_delays_ns,3.75
 gdeflate_frontend,period_ns,1.25
-gdeflate_frontend,power_mw,77.6883
-gdeflate_frontend,setup_slack_ns,0.017568
+gdeflate_frontend,power_mw,77.7161
+gdeflate_frontend,setup_slack_ns,0.011786
 gdeflate_frontend,synth_cells,72091
 gdeflate_frontend,timed_endpoints,82309
-gdeflate_frontend,wire_length_um,582156
+gdeflate_frontend,wire_length_um,582466
 gdeflate_frontend_short,bench_idle_end_ns,15622.8
 gdeflate_frontend_short,bench_idle_start_ns,12622.8
 gdeflate_frontend_short,bench_load_end_ns,9331.9

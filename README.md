@@ -14,10 +14,39 @@ outlines: the base outline (260.28 x 130.14 um) and the short outline
 
 ![Routed short outline](runs/figures/route_short.png)
 
-The pictures show the final databases of run 26 (`scripts/layout_picture.tcl`,
-as `make picture PICTURE_STAGE=6_final` and `make picture-short` run it) by
-cell class: SRAM macros (dark), flops (green), logic (blue), buffers
-(orange), clock gates (magenta) and clock buffers.
+The base picture shows the final database of run 28 (`8f7b875`), the short
+one that of run 26 (release 1.0), since the short outline did not finish in
+run 28 (`scripts/layout_picture.tcl`, as `make picture PICTURE_STAGE=6_final`
+and `make picture-short` run it), by cell class: SRAM macros (dark), flops
+(green), logic (blue), buffers (orange), clock gates (magenta) and clock
+buffers.
+
+## Release 1.1: not reached
+
+Run 28 (record `runs/28_release.rst`) was the release run of `8f7b875`:
+one `make signoff THREADS=12 CPUS=0-11 SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record
+SIGNOFF_OUTLINE_JOBS=2` in a clean clone with an empty `build/` folder, from
+21:02 UTC on 2026-12-26 to 01:34 on 2026-12-27. It ended with exit 2:
+
+- Base outline: built from synthesis to GDS and signed off. `SIGNOFF OPEN`:
+  28 checks pass and only `rtl` is open, under its `tool:` row (the same 349
+  register next states and one SRAM input as runs 17 to 27). Every own check
+  passed, the port window among them for the first time in a release run:
+  worst +26.3 ps at SS and +23.8 ps at FF at extraction. The flow's final
+  table equals sign-off's (`make check-timing`, within 0.00 ps). It
+  reproduced trial B of record 27 in every figure read.
+- Short outline: stopped in its ECO. The route checks after the ECO's
+  incremental route still found two corner-spacing markers after eight
+  rounds, and the stage ends with an error there. Not signed off; none of
+  its own checks ran. Up to the ECO: 4 port leaves (worst 51.6 to 20.5 ps on
+  the estimate), the port window passed at SS (worst -22.9 ps) and FF
+  (+21.5 ps) on the routed database before the ECO, and the ECO gave 23
+  delay cells from the corner sessions, one an endpoint, where run 26 gave
+  42.
+
+Release 1.0 (`7b9dfcc`) stays the latest release. The figures of the
+targets table below are run 28's for the base outline and run 26's for the
+short outline.
 
 ## Release 1.0
 
@@ -67,66 +96,69 @@ Release notes:
 
 ## Since release 1.0
 
-Release 1.1 is not built yet. The scripts at the head of `main` differ from
-release 1.0 in the layout stages only (record `runs/27_port_leaves.rst`);
-the RTL is the same. None of the following has been through a release run:
+The RTL is release 1.0's. The layout scripts differ in the following, all
+in run 28 (`8f7b875`) and, on the base outline, through sign-off there
+(records 27 and 28):
 
 - Port leaves (`flow/lib/port_leaves.tcl`): at the tree stage of both
   outlines, after the chain reorder, port registers more than 25 ps from
   their clock's mean at SS or FF on the estimate get a leaf buffer of their
   own at their centre, fed from the net of their gating domain's tree whose
-  arrival plus the leaf's stage comes nearest the mean at both corners. In
-  trial B of record 27, on run 26's base placement, five leaves brought the
-  worst port register from +55.8 to +24.0 ps at SS on the estimate, and at
-  extraction the own port-window check passed at SS (worst +26.3 ps) and FF
-  (+23.8 ps); sign-off gave SIGNOFF OPEN on the `rtl` row alone. On the
-  short outline's tree stage the same step reads no port register out of
-  the window on the estimate (worst +20.5 ps); it was not routed. The cost:
-  the leaves' wires on the ungated branch's first net made that branch's
-  other registers about 13 ps later, and setup at SS fell from run 26's
-  +17.6 to +11.8 ps, with 67 cells to SLVT in the ECO where run 26 took 16.
-  Leaves standing at their feed (trial C) kept setup at +17.4 ps but failed
-  the window at SS by 1.3 ps on five early registers and read 113.1 ps of
-  clock-pin slew at TT, so the head of `main` holds B's form.
+  arrival plus the leaf's stage comes nearest the mean at both corners. Run
+  28: base 5 leaves, worst port register +55.7 to +24.0 ps on the estimate,
+  and the own port-window check passed at extraction (+26.3 ps at SS,
+  +23.8 ps at FF); short 4 leaves, +51.6 to +20.5 ps, and the window passed
+  on the routed database before the ECO. The cost on the base: the leaves'
+  wires on the ungated branch's first net made that branch's other
+  registers about 13 ps later, setup at SS fell from +17.6 to +11.8 ps, and
+  the ECO took 67 cells to SLVT where run 26 took 16. Leaves standing at
+  their feed (record 27, trial C) kept setup but failed the window at SS and
+  the clock-pin slew.
 - Timing in sign-off's order: every session that times an extracted
   database reads the parasitics before the SDC; the ECO's hold endpoints and
   the final report's figures come from one session per corner and mode
-  (`flow/lib/corner_timing.tcl`). In trial B the final table agreed with
-  sign-off within 0.04 ps (`make check-timing`).
-- ECO delay cells judged on the placement estimate of their new nets.
+  (`flow/lib/corner_timing.tcl`). Run 28, base: the final table equals
+  sign-off's (`make check-timing`).
+- ECO delay cells judged on the placement estimate of their new nets. Run
+  28: one cell an endpoint on both outlines (6 on the base, 23 on the short
+  outline); on the base no endpoint would have reached the margin with one
+  fewer (the short outline has no final sessions to compare).
 - The base's scan chain tail takes only a buffer that feeds the scan output
-  alone, as the short outline's did.
+  alone, as the short outline's did (run 28: scan shift and the gate-level
+  runs pass).
 
 ## Targets and results
 
 The table compares the specification's targets with what was measured, for
-each outline. Figures come from run 26 at `7b9dfcc` (release 1.0), both
-outlines from the one `make signoff`.
+each outline. The base outline's figures come from run 28 at `8f7b875`,
+the short outline's from run 26 at `7b9dfcc` (release 1.0), since the short
+outline stopped in its ECO in run 28; the Runs column names base, then
+short.
 
 | Target (specification) | Base outline | Short outline | Runs |
 |---|---|---|---|
-| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +70.2 ps, TNS 0 | +70.2 ps, TNS 0 | 26 |
-| 800 MHz after global routing and repair | setup +2.7 ps on the platform's wire values, hold +8.0 ps on the scaled ones | setup +10.0 ps, hold +8.0 ps | 26 |
-| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +17.6 ps at SS in `func` (+9.7 before the ECO); hold +7.16 ps at SS, +10.0 ps at TT, +3.08 ps at FF; passes | setup +14.9 ps at SS in `func` (-0.7 before the ECO); hold +13.96 ps at SS, +10.8 ps at TT, +2.94 ps at FF; passes | 26 |
-| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 26 |
-| About 50,000 placed cells (an estimate), at most 100,000 | 76,152 placed; 72,091 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03) | 75,391 placed, from the base's netlist | 26 |
-| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 26 |
-| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,269.2 um2 of cells, 46.1% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,194.4 um2 of cells | 26 |
+| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +70.2 ps, TNS 0 | +70.2 ps, TNS 0 | 28, 26 |
+| 800 MHz after global routing and repair | setup +2.6 ps on the platform's wire values, hold +8.0 ps on the scaled ones | setup +10.0 ps, hold +8.0 ps | 28, 26 |
+| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +11.8 ps at SS in `func` (-1.0 before the ECO); hold +5.87 ps at SS, +9.40 ps at TT, +3.16 ps at FF; passes | setup +14.9 ps at SS in `func` (-0.7 before the ECO); hold +13.96 ps at SS, +10.8 ps at TT, +2.94 ps at FF; passes | 28, 26 |
+| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 28, 26 |
+| About 50,000 placed cells (an estimate), at most 100,000 | 76,187 placed; 72,091 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03) | 75,391 placed, from the base's netlist | 28, 26 |
+| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 28, 26 |
+| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,272.6 um2 of cells, 46.1% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,194.4 um2 of cells | 28, 26 |
 | Short outline: 7% of the height off the north edge | | 260.28 x 120.96 um; north pins moved down in order (9.180 um), the others in place | 26 |
-| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 26 |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 26 |
-| SLVT share at most 32% | 3.8% | 4.0% | 26 |
-| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after three checks | 0 violations after 6 passes, no overflow; ECO routes clean after two checks | 26 |
-| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.34% on VDD, 1.52% on VSS | 1.62% on VDD, 1.31% on VSS | 26 |
-| Idle power at most 15% of full-load standard-cell power | 9.1%: 2.147 mW of 23.697 mW in the standard cells (77.69 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.8%: 2.070 mW in the standard cells (77.46 mW in all at full load) | 26 |
-| Clock-pin slew at most 60 ps at TT; port skew | 50.71 ps; sign-off port skew 39.4 ps at SS against 62.5 ps; mean insertion 368.5 ps (`clk_core`) and 333.7 ps (`clk_cfg`) at SS | 45.64 ps; sign-off port skew 27.0 ps at SS against 62.5 ps; mean insertion 379.7 ps (`clk_core`) and 361.2 ps (`clk_cfg`) at SS | 26 |
-| Slew at most 0.32 ns at SS | worst 0.2999 ns at SS | worst 0.2982 ns at SS | 26 |
-| Port registers within 30 ps of their clock's mean (own check) | misses: 9 registers at SS, up to +39.5 ps (`u_tile_control.state`), and 8 at FF, up to +33.7 ps | misses: 1 register at FF, `u_stream_input.beat_high_plus[12]` at +30.3 ps; none at SS | 26 |
-| Scan: every chain shifts without loss | 16 chains, 15,575 flops, pass | 16 chains, 15,575 flops, pass | 26 |
-| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 26 |
+| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 28, 26 |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 28, 26 |
+| SLVT share at most 32% | 3.9% | 4.0% | 28, 26 |
+| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after two checks | 0 violations after 6 passes, no overflow; ECO routes clean after two checks (run 28: still two markers after eight checks, see above) | 28, 26 |
+| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.34% on VDD, 1.52% on VSS | 1.62% on VDD, 1.31% on VSS | 28, 26 |
+| Idle power at most 15% of full-load standard-cell power | 9.2%: 2.179 mW of 23.725 mW in the standard cells (77.72 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.8%: 2.070 mW in the standard cells (77.46 mW in all at full load) | 28, 26 |
+| Clock-pin slew at most 60 ps at TT; port skew | 51.05 ps; sign-off port skew 26.2 ps at SS against 62.5 ps; mean insertion 367.8 ps (`clk_core`) and 335.1 ps (`clk_cfg`) at SS | 45.64 ps; sign-off port skew 27.0 ps at SS against 62.5 ps; mean insertion 379.7 ps (`clk_core`) and 361.2 ps (`clk_cfg`) at SS | 28, 26 |
+| Slew at most 0.32 ns at SS | worst 0.3044 ns at SS | worst 0.2982 ns at SS | 28, 26 |
+| Port registers within 30 ps of their clock's mean (own check) | passes at extraction: worst +26.3 ps at SS and +23.8 ps at FF (`s_axis`); release 1.0 missed it on 9 registers at SS and 8 at FF | misses: 1 register at FF, `u_stream_input.beat_high_plus[12]` at +30.3 ps; none at SS (run 28, routed before its ECO: passes, worst -22.9 ps at SS and +21.5 ps at FF) | 28, 26 |
+| Scan: every chain shifts without loss | 16 chains, 15,575 flops, pass | 16 chains, 15,575 flops, pass | 28, 26 |
+| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 28, 26 |
 | The short outline keeps the base's logic and pin order (`[frozen]`) | | pass, with the generated except list of reconnected scan inputs; `equiv` passes | 26 |
-| The routed netlist matches the RTL (signoff `rtl`) | open (`tool:`): outputs, clocks and resets match; 349 register next states and 1 SRAM input differ; `make check-rtl-synth` passes | open (`tool:`), as in the base outline | 26 |
-| Sign-off verdict | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | 26 |
+| The routed netlist matches the RTL (signoff `rtl`) | open (`tool:`): outputs, clocks and resets match; 349 register next states and 1 SRAM input differ; `make check-rtl-synth` passes | open (`tool:`), as in the base outline | 28, 26 |
+| Sign-off verdict | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | 28, 26 |
 
 
 ## Status
@@ -136,15 +168,17 @@ Closed:
   by item), integration notes and the reference model with its generated
   cases.
 - The full RTL at `SLOTS = 8`, frozen at `726c287`. The cell estimate of
-  about 50,000 is missed at 76,152 placed cells (run 26); `SLOTS = 4` would
+  about 50,000 is missed at 76,187 placed cells (run 28); `SLOTS = 4` would
   come nearer, but it halves the throughput below the goal of 7.9 symbols a
   cycle.
 - The bench, coverage, mutants, the four-state reset check and the reset
   tests, in CI.
-- The base outline, every sign-off check but `rtl` (runs 20, 22, 25 and 26):
-  setup and hold in both modes at every corner, slew, routing, DRC, LVS, IR
-  drop, clocks, power, the die-area goal, SLVT share and utilization, and the
-  own checks but the port window.
+- The base outline, every sign-off check but `rtl` (runs 20, 22, 25, 26 and
+  28): setup and hold in both modes at every corner, slew, routing, DRC,
+  LVS, IR drop, clocks, power, the die-area goal, SLVT share and
+  utilization; and in run 28 every own check, the port window among them
+  (worst +26.3 ps at SS, +23.8 ps at FF), with the flow's final table equal
+  to sign-off's.
 - The short outline, from the base's final netlist (run 26): every sign-off
   check but `rtl`, among them hold at every corner (run 25 missed it at SS
   by 0.417 ps), IR drop, routing, slew, the die-area goal, `[frozen]` logic
@@ -161,44 +195,44 @@ Closed:
 Open:
 - Neither outline gives `SIGNOFF PASS`: sign-off's `rtl` check on the routed
   netlist of either outline finds 349 register next states and one SRAM
-  input different (runs 19 to 26). The verdict changes with the scan inputs'
-  connections alone (run 17, see Tools), so the row stands as `tool:` in
+  input different (runs 19 to 26, and the base in run 28). The verdict
+  changes with the scan inputs' connections alone (run 17, see Tools), so the row stands as `tool:` in
   `signoff/pending`, and `make check-rtl-synth` (pass) with `equiv` (pass)
   stands in. It was tried again under signoff 1.6d in records 17 and 24 and
-  in runs 25 and 26, with the same items.
-- The own port-window check at release 1.0. Base: nine control registers of
-  the output cone at SS, up to +39.5 ps from the `clk_core` mean against
-  30 ps, and eight at FF (runs 20, 22, 25 and 26), all in the ungated
-  branch, which the tree builder delays to the slowest gated branch. Short:
-  one register at FF, `u_stream_input.beat_high_plus[12]` at +30.3 ps (run
-  26). Since release 1.0 the port leaves (see Since release 1.0) passed the
-  window on the base outline at extraction in trial B, the fourth attempt.
-  Not yet shown: the same in a release run, and the short outline past the
-  estimate (its tree stage with B's form reads none out of the window on
-  the estimate, worst +20.5 ps).
-  The early ungated register `u_stream_input.beat_taken` came into the
-  window in B only through the branch's shift (-33.7 ps extracted in run
-  26, -30.9 ps in C). The row stays in `signoff/pending` until a release run
-  passes it.
-- Since release 1.0, and not yet in a release run: the ECO's hold endpoints
-  and the final report come from sessions of one corner and one mode that
-  read the parasitics before the SDC, as sign-off does (trial B: the final
-  table and sign-off agree within 0.04 ps, and the ECO gave 6 delay cells,
-  one an endpoint, where run 26's main-session list had given the short
-  outline 19 more); the ECO judges its delay cells on the placement estimate
-  of their new nets (trial B: each cell's rise read within 2.2 ps of the
-  final sessions; no endpoint took a second cell, so the trimming of second
-  and third cells is not shown); and the base's chain tail takes the short
-  outline's rule (trial B: scan shift and the gate-level runs pass).
-- Slew misses are still mended in the ECO stage, not where they arise. The
-  estimate at global routing reads pins over 240 ps up to 1.244 times short
-  of extraction, and lower pins up to 1.45 times (trial B,
-  `scripts/slew_error.tcl`); a 21% margin (trial C) still left 32 pins of a
-  109-pin net over 316 ps for the ECO, so the margin stays at 10%.
-- The ECO's incremental route holds the neighbours of the rerouted nets, and
-  its check in a session of its own then finds corner-spacing markers against
-  them; rounds that reroute both sides cleared them in three checks (base)
-  and two (short outline) in run 26, and the stage stops after eight.
+  in runs 25, 26 and 28 (base only), with the same items.
+- Release 1.1: run 28 signed off the base outline of `8f7b875` but stopped
+  the short outline in its ECO, whose route checks still found two
+  corner-spacing markers after eight rounds (12, 9, 18, 17, 13, 17, 12 and 4
+  nets in markers). A held net is a special net to the router, which does
+  not mark corner spacing against it, so each round moved the marker to
+  another neighbour of two long nets; routing the nets within 1 um of the
+  markers as well gave 20 markers in a trial (record 28). A route in which
+  those neighbours are not held as special shapes is not tried, and a
+  release run of both outlines is still to come.
+- The own port-window check on the short outline: release 1.0 missed it on
+  one register at FF (`u_stream_input.beat_high_plus[12]`, +30.3 ps). In
+  run 28 it passed on the routed database before the ECO (worst -22.9 ps
+  at SS, +21.5 ps at FF), but no final short database was checked. The
+  base outline passed it in run 28. The early ungated register
+  `u_stream_input.beat_taken` came into the window on the base only through
+  the ungated branch's shift of about 13 ps, which the leaves' wires cause
+  (record 27, trial C: -30.9 ps without that shift). The row stays in
+  `signoff/pending` until a release run passes it on both outlines.
+- The port leaves' cost on the base: setup at SS +11.8 ps against release
+  1.0's +17.6 ps, and 67 cells to SLVT in the ECO against 16, from the
+  leaves' wires on the ungated branch's first net. A leaf with one buffer
+  at its feed and one beside its registers, which could keep both, is not
+  written.
+- The ECO's estimate of a second or third delay cell is not exercised: every
+  endpoint of run 28 took one cell.
+- Slew misses that the estimate at global routing does not see are still
+  left to the ECO stage. The estimate at global routing reads pins over 240 ps
+  up to 1.244 times short of extraction, and lower pins up to 1.45 times
+  (base, run 28 and trial B, `scripts/slew_error.tcl`); the short outline's
+  estimate read up to 1.110 times over 240 ps in run 28. Run 28's ECOs found
+  no pin over 316 ps on either outline and added no slew buffer; a 21%
+  margin (record 27, trial C) still left 32 pins of a 109-pin net for the
+  ECO, so the margin stays at 10%.
 - `make signoff-short` runs its own checks in sub-makes, which do not inherit
   `-o`: restarted over an older base database, as in run 21, they begin to
   rebuild the base, so those checks were run one by one there.
@@ -243,7 +277,7 @@ routed one; `make check-rtl-synth-bad` changes one gate and must fail.
 | `make place THREADS=8` | Synthesis, floorplan with scan, placement and timing repair of the base outline |
 | `make tree cts route eco finish gds` | Clock tree, repair, routing with repair at global routing, the ECO on the routed database (threshold swaps, then hold delay cells routed in incrementally), fill, GDS |
 | `make short-cts short-gds` | The short outline from the base's final netlist: floorplan at 260.28 x 120.96 um, placement, tree, routing, ECO and GDS |
-| `make signoff` | Builds both outlines to GDS from a clean checkout and signs them off, one after the other: `signoff run` in full, the idle window's power, the views and the own checks with their bad inputs. `SIGNOFF_OUTLINES=base` leaves the short outline out; `SIGNOFF_OUTLINE_JOBS=2` lays the short outline out during the base's sign-off and own checks (run 22: the short's router peaked at 32.0 GB beside them on the 47 GB machine; in run 19 a third job beside them got it killed); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. Outside CI: at twelve threads the base took 1 h 40 to 2 h 4 min to GDS and 20 min of `signoff run`, the short outline's layout about 2 h (runs 19 to 26; run 26: 1 h 53 min to the base's GDS, 2 h 4 min for the short layout, 4 h 28 min for the whole `make signoff`), with up to 32.4 GB in detailed routing |
+| `make signoff` | Builds both outlines to GDS from a clean checkout and signs them off, one after the other: `signoff run` in full, the idle window's power, the views and the own checks with their bad inputs. `SIGNOFF_OUTLINES=base` leaves the short outline out; `SIGNOFF_OUTLINE_JOBS=2` lays the short outline out during the base's sign-off and own checks (run 22: the short's router peaked at 32.0 GB beside them on the 47 GB machine; in run 19 a third job beside them got it killed); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. Outside CI: at twelve threads the base took 1 h 40 to 2 h 4 min to GDS and 20 min of `signoff run`, the short outline's layout about 2 h (runs 19 to 28; run 26: 1 h 53 min to the base's GDS, 2 h 4 min for the short layout, 4 h 28 min for the whole `make signoff`; run 28: 1 h 55 min to the base's GDS, the short layout stopped in its ECO after 2 h 37 min), with up to 32.4 GB in detailed routing |
 | `make signoff-short` | The short outline's sign-off (`signoff/gdeflate_frontend_short.toml`, with its `[frozen]` table against the base's final netlist) and own checks |
 | `make views OUTLINE=base\|short` | Hand-off views of an outline's final database in `build/flow/OUTLINE/views/`: GDS, netlist, SPEF at each corner, the SDC of modes `func` and `shift`, the abstract LEF, Liberty models at SS, TT and FF (a session each), and the pin file; `make views-short` calls it for the short outline |
 | `make check-views check-views-bad` | Reads the views back and compares their pins and arcs; the bad target damages copies (a LEF pin, a fast-corner arc, a typical arc without its related pin, a fast model with slow delays) and passes only if the check fails on each; `make check-views-short` does both for the short outline |
