@@ -61,7 +61,9 @@ tree stage on run 26's placement) in every figure read: the same 5 port
 leaves, the same stage figures from the tree on, the same 6 ECO delay
 cells, and the same sign-off figures to the last digit reported (setup
 +11.786 ps, hold +5.868, +9.398 and +3.164 ps). Detailed routing took
-1 h 10 min at twelve threads and ended with no violations.
+1 h 5 min at twelve threads (peak 32.4 GB) and ended with no violations
+(29,401, 4,590, 3,150, 72, 2, 2 and 0 after its passes); the ECO's route
+checks found 2 nets in markers and then none.
 
 .. table:: Stage figures of run 28, base outline (run 26, release 1.0, in brackets where it differs)
 

@@ -121,4 +121,5 @@ under the run's number.
    28   8f7b875      short    4_tree    -85.6      -2,402.3  -49.0     .      .         4 port leaves, none out (estimate)
    28   8f7b875      short    5_route   +0.8       0         -9.2      0      0         Extracted; port window passes
    28   8f7b875      short    5_eco     +12.4      0         -2.2      0      .         Stopped: 2 markers after 8 route checks
+   28   b76c227      base     3_global  .          .         .         .      .         CI passed, 19 min on 14 cores
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================
