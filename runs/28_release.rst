@@ -260,15 +260,16 @@ endpoints under the 3 ps margin (worst ``literal_total[2]`` ``SI``
 -5.63 ps, which the ECO's main session read at +0.12 ps), and each took one
 delay cell, 23 in all. Run 26 gave 42 cells: 19 behind the ``s_axil``
 inputs from the main session's own list, which is gone, and up to three an
-endpoint elsewhere. No ``s_axil`` endpoint took a cell here. 9 of the 23
+endpoint elsewhere. No ``s_axil`` endpoint took a cell here. 11 of the 23
 endpoints are ``D`` pins (``d3_bits[63]`` ``D`` -2.16 ps, the
 ``second_data`` registers of the stream input); the rest are scan inputs.
 The ECO found no pin over 316 ps of slew and added no slew buffer.
 
 The route checks after the ECO's incremental route found 12, 9, 18, 17, 13,
-17, 12 and then 4 nets in markers (the last two markers), all corner spacing but for the
-first round's short and end-of-line markers, in two places: around
-(66-82, 80-87) um, on the long nets ``net7462``, ``net6621`` and
+17, 12 and then 4 nets in markers (the last two markers): 68 corner-spacing
+markers over the eight checks, and in the first one short and four
+end-of-line markers. After the first check they stood in two places: around
+(66-83, 80-87) um, on the long nets ``net7462``, ``net6621`` and
 ``net8536``, and around (228-238, 35-48) um, on ``net7416`` and
 ``net7954``. Each round routes the nets of the markers again with every
 other net held as special shapes, and the router does not mark corner
@@ -288,8 +289,10 @@ round, whose check found 2 markers: ``_049907_`` against ``net7462`` and
 - With a change to ``eco_route.tcl`` and ``eco_round.tcl`` that also
   routes again every net with a wire shape within 1 um of a marker (113
   nets for the two markers), so that the router sees them as its own: the
-  route ended with no violations, and the check found 20 markers on 32
-  nets, along the whole length of the long nets that the window took in.
+  route ended with no violations, and the check found 20 corner-spacing
+  markers on 32 nets: 18 around (57-84, 81-87) um, where the long nets
+  ``net7462`` and ``net6621`` that the window took in run, and two further
+  away (at x = 22.7 and 134.8 um).
   The change was not committed.
 
 The cause stands: a marker against a held net cannot be cleared by
