@@ -1,16 +1,17 @@
 ..
    ===========================================================================
-   28_release.rst : release 1.1, one make signoff of both outlines
+   28_release.rst : release run of 8f7b875; base signed off, short stopped
    ===========================================================================
 
-=====================================================================
-Run 28, Release 1.1: Both Outlines from One Clean Checkout
-=====================================================================
+==============================================================================
+Run 28, Release Run of 8f7b875: Base Signed Off, Short Outline Stopped in ECO
+==============================================================================
 
-1. What the Release Holds
-=========================
+1. What the Run Built
+=====================
 
-Release 1.1 is commit ``8f7b875``. Its RTL is release 1.0's (frozen at
+Run 28 was the release run for 1.1, at commit ``8f7b875``; release 1.1 was
+not reached, since the short outline stopped in its ECO (section 4). Its RTL is release 1.0's (frozen at
 ``726c287``); against release 1.0 (``7b9dfcc``) only the layout scripts,
 the own checks and the records differ (record 27):
 
@@ -52,6 +53,25 @@ ECO (section 4) were made from the run's databases by
 ``scripts/layout_picture.tcl``, ``scripts/slew_error.tcl`` and
 ``scripts/clock_skew.tcl`` of the same commit, on three other cores, each
 writing to a folder of its own outside the clone's ``build/``.
+
+Tool lines of the measurements beside the run, each writing to a folder of
+its own (``R`` is the run's ``build/flow``, ``O`` a new
+folder holding links to the files that the script reads), common
+environment ``FLOW_DESIGN=gdeflate_frontend FLOW_BLOCK_DIR=flow/gdeflate_frontend
+FLOW_SYNTH_DIR=$R/synth FLOW_LIB_DIR=$R/lib``, on cores 12 to 14::
+
+   PICTURE_ODB=$R/base/6_final.odb PICTURE_PNG=route_base.png FLOW_OUTLINE=base \
+       openroad -no_init -no_splash -exit -threads 3 scripts/layout_picture.tcl
+   FLOW_OUTLINE=base|short FLOW_THREADS=3 FLOW_OUT=$O \
+       openroad -no_init -no_splash -exit -threads 3 scripts/slew_error.tcl
+   FLOW_OUTLINE=short FLOW_OUT=$O FLOW_CHECK_ODB=$O/5_route.odb FLOW_CHECK_CORNER=slow|fast \
+       openroad -no_init -no_splash -exit -threads 3 scripts/clock_skew.tcl
+
+The ECO trials of section 4 ran ``flow/lib/eco_round.tcl`` on a copy of the
+stopped ``5_eco.odb`` (with its ``.sdc`` and ``.nets``), at twelve threads,
+alternating ``FLOW_ECO_STEP=route`` and ``FLOW_ECO_STEP=check`` with
+``FLOW_OUTLINE=short FLOW_THREADS=12 FLOW_OUT=<copy>``; the first trial
+wrote its two nets into ``5_eco.recheck`` by hand.
 
 3. Base Outline
 ===============
@@ -199,7 +219,7 @@ The short outline was laid out from the base's final netlist from 22:57,
 beside the base's sign-off and own checks. It reached the ECO and stopped
 there: the ECO's route checks still found nets in markers after their eighth
 round, and the stage ended with its error (``eco: nets still in check markers
-after 8 rounds``) at 01:34. The short outline of release 1.1 was therefore
+after 8 rounds``) at 01:34. The short outline was therefore
 not finished, not signed off, and none of its own checks ran in this run.
 
 .. table:: Stage figures of run 28, short outline (run 26 in brackets)

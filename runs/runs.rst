@@ -122,4 +122,5 @@ under the run's number.
    28   8f7b875      short    5_route   +0.8       0         -9.2      0      0         Extracted; port window passes
    28   8f7b875      short    5_eco     +12.4      0         -2.2      0      .         Stopped: 2 markers after 8 route checks
    28   b76c227      base     3_global  .          .         .         .      .         CI passed, 19 min on 14 cores
+   28   3b25c0a      base     3_global  .          .         .         .      .         CI passed, 18 min on 14 cores
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

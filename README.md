@@ -196,8 +196,8 @@ Open:
 - Neither outline gives `SIGNOFF PASS`: sign-off's `rtl` check on the routed
   netlist of either outline finds 349 register next states and one SRAM
   input different (runs 19 to 26, and the base in run 28). The verdict
-  changes with the scan inputs' connections alone (run 17, see Tools), so the row stands as `tool:` in
-  `signoff/pending`, and `make check-rtl-synth` (pass) with `equiv` (pass)
+  changes with the scan inputs' connections alone (run 17, see Tools), so
+  the row stands as `tool:` in `signoff/pending`, and `make check-rtl-synth` (pass) with `equiv` (pass)
   stands in. It was tried again under signoff 1.6d in records 17 and 24 and
   in runs 25, 26 and 28 (base only), with the same items.
 - Release 1.1: run 28 signed off the base outline of `8f7b875` but stopped
@@ -208,7 +208,8 @@ Open:
   another neighbour of two long nets; routing the nets within 1 um of the
   markers as well gave 20 markers in a trial (record 28). A route in which
   those neighbours are not held as special shapes is not tried, and a
-  release run of both outlines is still to come.
+  release run of both outlines is still to come. The stop stands as row
+  `short_eco_route` in `signoff/pending`.
 - The own port-window check on the short outline: release 1.0 missed it on
   one register at FF (`u_stream_input.beat_high_plus[12]`, +30.3 ps). In
   run 28 it passed on the routed database before the ECO (worst -22.9 ps
