@@ -314,6 +314,7 @@ save_stage 5_eco
 # then none (run 22), and the short outline's trial 8, 4, 2, then none
 # (record 24), where a limit of three rounds had stopped the stage.
 set eco_rounds 8
+file delete $out_dir/5_eco.guards
 for {set round 1} {$added} {incr round} {
     set ::env(FLOW_ECO_STEP) check
     exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \

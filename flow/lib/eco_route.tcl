@@ -11,6 +11,11 @@
 # route after it starts from a damaged layout. Parasitics for the edits come
 # from a SPEF written in a session of its own (extract.tcl).
 
+# Growth in um of a check marker's area into a guard: the corner spacing of
+# M2 and M3, so that a new wire keeps that spacing plus the layer's own from
+# the place of the marker
+set eco_guard_margin 0.02
+
 # =============================================================================
 # Start of a round
 # =============================================================================
@@ -190,9 +195,11 @@ proc eco_clear_pin_access {} {
 # End of a round
 # =============================================================================
 
-# Nets named in extra are routed again too. The nets with new wires are
-# listed in tag.nets for eco_check_drc, and their number is returned.
-proc eco_route_finish {tag {extra {}}} {
+# Nets named in extra are routed again too. Guards are boxes of the checks'
+# markers (layer and um, see eco_guard_boxes), kept as routing obstructions
+# for the detailed route alone. The nets with new wires are listed in
+# tag.nets for eco_check_drc, and their number is returned.
+proc eco_route_finish {tag {extra {}} {guards {}}} {
     global eco_cells eco_nets out_dir
     set block [ord::get_db_block]
 
@@ -267,6 +274,7 @@ proc eco_route_finish {tag {extra {}}} {
     set held [eco_hold_wires $changed]
     puts "$tag: [llength $held] nets held fixed for the route"
     eco_clear_pin_access
+    set obstructions [eco_guard_obstructions $guards]
 
     # The router can stop with DRT-1231, a pin without an access point, on a
     # net that the edits did not touch but that runs beside a new cell. That
@@ -278,6 +286,7 @@ proc eco_route_finish {tag {extra {}}} {
         }
         set stopped [eco_nets_in_message $message]
         if {$attempt == 3 || ![string match *1231* $message] || ![llength $stopped]} {
+            eco_remove_obstructions $obstructions
             eco_release_wires $held
             error $message
         }
@@ -291,6 +300,7 @@ proc eco_route_finish {tag {extra {}}} {
             puts "$tag: [$net getName] routed again after DRT-1231"
         }
     }
+    eco_remove_obstructions $obstructions
     eco_release_wires $held
 
     # A held net must come back with exactly its old wire
@@ -351,10 +361,20 @@ proc eco_nets_in_message {message} {
 # This check runs in a session of its own on the saved database, around the
 # pins of each net in tag.nets. A bare drt::check_drc also marks false
 # violations at the edges of its tiles, so each marker is looked for again in
-# a window centred on it. Returns the nets of the markers that remain and
-# touch a net routed again, for eco_route_finish to route again.
+# a window centred on it.
+#
+# Returns the nets to route again in the next round: of each marker that
+# remains and touches a net routed again, that net. Its other net is held
+# again, since rerouting it too moved the marker from neighbour to
+# neighbour along two long nets for eight rounds (run 28, short outline).
+# As the router did not see the marker, it lays the same wire again (trial
+# of record 28), so the marker's area, grown by eco_guard_margin, is left in
+# eco_guard_boxes as a guard for the next route (eco_guard_obstructions). A
+# marker on a layer with cell pins (M1 and its cuts) takes no guard, which
+# could cover a pin, and routes both its nets again instead.
 proc eco_check_drc {tag} {
-    global out_dir
+    global out_dir eco_guard_boxes eco_guard_margin
+    set eco_guard_boxes {}
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set handle [open $out_dir/$tag.nets]
@@ -403,16 +423,43 @@ proc eco_check_drc {tag} {
             puts "$tag: $type between $sources at $area is a tile-edge marker"
             continue
         }
-        puts "$tag: $type between $sources at $area"
+        set layer [lindex $marker 3]
+        set pin_layer [expr {$layer in {M1 V0 V1} || [[ord::get_db_tech] findLayer $layer] eq "NULL"}]
+        puts "$tag: $type on $layer between $sources at $area"
         foreach source $sources {
-            if {$source ni $nets} { lappend nets $source }
+            if {($source in $names || $pin_layer) && $source ni $nets} { lappend nets $source }
+        }
+        if {!$pin_layer} {
+            lappend eco_guard_boxes [list $layer {*}[lmap value $area sign {-1 -1 1 1} {
+                format %.4f [expr {$value + $sign * $eco_guard_margin}]
+            }]]
         }
     }
     return $nets
 }
 
+# Routing obstructions on the guards' boxes, returned for eco_remove_obstructions
+proc eco_guard_obstructions {guards} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set obstructions {}
+    foreach guard $guards {
+        lassign $guard layer x1 y1 x2 y2
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+    }
+    if {[llength $guards]} { puts "eco: [llength $guards] guards over earlier check markers" }
+    return $obstructions
+}
+
+proc eco_remove_obstructions {obstructions} {
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
 # Markers of drt::check_drc in a window (database units), each as its type,
-# nets and area in um
+# nets, area in um and layer
 proc eco_drc_markers {tag window} {
     global out_dir
     set report $out_dir/reports/$tag.check_drc.rpt
@@ -421,13 +468,16 @@ proc eco_drc_markers {tag window} {
     set text [read $handle]
     close $handle
     set markers {}
-    set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
-    foreach {all type sources x1 y1 x2 y2} [regexp -all -inline $pattern $text] {
+    set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    foreach {all type sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
         set nets [lsort [lmap source [split [string trim $sources]] {
             if {![string match net:* $source]} continue
             string range $source 4 end
         }]]
-        lappend markers [list [string trim $type] $nets [list $x1 $y1 $x2 $y2]]
+        lappend markers [list [string trim $type] $nets [list $x1 $y1 $x2 $y2] $layer]
+    }
+    if {[llength $markers] != [regexp -all {violation type:} $text]} {
+        error "$tag: [regexp -all {violation type:} $text] markers in $report, [llength $markers] read"
     }
     return $markers
 }
