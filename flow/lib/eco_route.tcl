@@ -12,8 +12,8 @@
 # from a SPEF written in a session of its own (extract.tcl).
 
 # Growth in um of a check marker's area into a guard: the corner spacing of
-# M2 and M3, so that a new wire keeps that spacing plus the layer's own from
-# the place of the marker
+# M3, so that a new wire keeps that spacing plus the layer's own from the
+# place of the marker
 set eco_guard_margin 0.02
 
 # =============================================================================
@@ -369,9 +369,13 @@ proc eco_nets_in_message {message} {
 # neighbour along two long nets for eight rounds (run 28, short outline).
 # As the router did not see the marker, it lays the same wire again (trial
 # of record 28), so the marker's area, grown by eco_guard_margin, is left in
-# eco_guard_boxes as a guard for the next route (eco_guard_obstructions). A
-# marker on a layer with cell pins (M1 and its cuts) takes no guard, which
-# could cover a pin, and routes both its nets again instead.
+# eco_guard_boxes as a guard for the next route (eco_guard_obstructions).
+#
+# A marker on the layers of pin access (M1, M2 and their cuts) takes no
+# guard and routes both its nets again, as before: a guard there can cover
+# the access of the net to be routed, and on a trial of run 28's short
+# outline two M2 guards left the router with shorts it could not remove,
+# where rerouting both nets had cleared the same M2 markers in one round.
 proc eco_check_drc {tag} {
     global out_dir eco_guard_boxes eco_guard_margin
     set eco_guard_boxes {}
@@ -424,7 +428,7 @@ proc eco_check_drc {tag} {
             continue
         }
         set layer [lindex $marker 3]
-        set pin_layer [expr {$layer in {M1 V0 V1} || [[ord::get_db_tech] findLayer $layer] eq "NULL"}]
+        set pin_layer [expr {$layer in {M1 V0 V1 M2 V2} || [[ord::get_db_tech] findLayer $layer] eq "NULL"}]
         puts "$tag: $type on $layer between $sources at $area"
         foreach source $sources {
             if {($source in $names || $pin_layer) && $source ni $nets} { lappend nets $source }
