@@ -110,7 +110,7 @@ signoff-base: gds
 # Continuous integration
 # =============================================================================
 
-test: lint cases-check xcheck bench check-idle-bad check-timing-bad
+test: lint cases-check xcheck bench check-idle-bad check-timing-bad check-eco-markers-bad
 
 # The flow runs through global placement, where the chains are stitched
 ci: test global early power-sources-check

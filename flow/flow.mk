@@ -36,7 +36,7 @@ export FLOW_LIB_DIR   := $(abspath $(LIB_DIR))
 
 .PHONY: synth floorplan global place tree cts route eco finish gds views check-floorplan check-scan check-clocks check-cells \
         check-rtl-synth check-rtl-synth-bad \
-        check-scan-bad check-clocks-bad check-cells-bad check-idle-bad check-timing check-timing-bad check-bad-inputs picture clean-flow FORCE
+        check-scan-bad check-clocks-bad check-cells-bad check-idle-bad check-timing check-timing-bad check-eco-markers-bad check-bad-inputs picture clean-flow FORCE
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -274,7 +274,20 @@ check-timing-bad:
 	then echo "check-timing-bad: the timing agreement check passed a report without the typical corner"; exit 1; \
 	else echo "check-timing-bad: the timing agreement check failed on a report without the typical corner, as it must"; fi
 
-check-bad-inputs: check-scan-bad check-clocks-bad check-cells-bad check-idle-bad check-views-bad check-rtl-synth-bad check-timing-bad
+# The ECO route check's marker reader (flow/lib/eco_route.tcl) on a report of
+# three markers, which it must read as listed, and on one whose second marker
+# has no layer, where it must stop
+ECO_MARKERS = tests/cases/checks/eco_markers
+
+check-eco-markers-bad:
+	ECO_MARKERS_REPORT=$(ECO_MARKERS)_good.rpt ECO_MARKERS_EXPECT=$(ECO_MARKERS)_good.expect \
+	    $(OPENROAD) -no_init -no_splash -exit $(ECO_MARKERS).tcl
+	@if ECO_MARKERS_REPORT=$(ECO_MARKERS)_no_layer.rpt $(OPENROAD) -no_init -no_splash -exit $(ECO_MARKERS).tcl; \
+	then echo "check-eco-markers-bad: the marker reader passed a marker without its layer"; exit 1; \
+	else echo "check-eco-markers-bad: the marker reader failed on a marker without its layer, as it must"; fi
+
+check-bad-inputs: check-scan-bad check-clocks-bad check-cells-bad check-idle-bad check-views-bad check-rtl-synth-bad check-timing-bad \
+    check-eco-markers-bad
 
 # =============================================================================
 # RTL comparison of the synthesized netlist
