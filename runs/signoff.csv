@@ -17,7 +17,7 @@ gdeflate_frontend,power_mw,77.7161
 gdeflate_frontend,setup_slack_ns,0.011786
 gdeflate_frontend,synth_cells,72091
 gdeflate_frontend,timed_endpoints,82309
-gdeflate_frontend,wire_length_um,582466
+gdeflate_frontend,wire_length_um,582467
 gdeflate_frontend_short,bench_idle_end_ns,15622.8
 gdeflate_frontend_short,bench_idle_start_ns,12622.8
 gdeflate_frontend_short,bench_load_end_ns,9331.9

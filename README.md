@@ -23,29 +23,29 @@ buffers.
 
 ## Release 1.1: not reached
 
-Run 28 (record `runs/28_release.rst`) was the release run of `8f7b875`:
-one `make signoff THREADS=12 CPUS=0-11 SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record
-SIGNOFF_OUTLINE_JOBS=2` in a clean clone with an empty `build/` folder, from
-21:02 UTC on 2026-12-26 to 01:34 on 2026-12-27. It ended with exit 2:
+Run 29 (record `runs/29_release.rst`) was a release run of `ff99f6c`: one
+`make signoff THREADS=12 CPUS=0-11 SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record
+SIGNOFF_OUTLINE_JOBS=2` in a clean clone with an empty `build/` folder,
+from 03:51 UTC on 2026-12-27. `ff99f6c` changes only the ECO's route
+rounds from `8f7b875`, whose release run (run 28, record
+`runs/28_release.rst`) stopped the short outline in those rounds.
 
-- Base outline: built from synthesis to GDS and signed off. `SIGNOFF OPEN`:
-  28 checks pass and only `rtl` is open, under its `tool:` row (the same 349
-  register next states and one SRAM input as runs 17 to 27). Every own check
-  passed, the port window among them for the first time in a release run:
-  worst +26.3 ps at SS and +23.8 ps at FF at extraction. The flow's final
-  table equals sign-off's (`make check-timing`, within 0.00 ps). It
-  reproduced trial B of record 27 in every figure read.
-- Short outline: stopped in its ECO. The route checks after the ECO's
-  incremental route still found two corner-spacing markers after eight
-  rounds, and the stage ends with an error there. Not signed off; none of
-  its own checks ran. Up to the ECO: 4 port leaves (worst 51.6 to 20.5 ps on
-  the estimate), the port window passed at SS (worst -22.9 ps) and FF
-  (+21.5 ps) on the routed database before the ECO, and the ECO gave 23
-  delay cells from the corner sessions, one an endpoint, where run 26 gave
-  42.
+- Base outline: built from synthesis to GDS and signed off, reproducing run
+  28 in every figure read (of those that `--record` writes, only the wire
+  length moved, by 1 um). `SIGNOFF OPEN`: 28 checks pass and only `rtl` is
+  open, under its `tool:` row (the same 349 register next states and one
+  SRAM input as runs 17 to 28). Every own check passed, among them the port
+  window at extraction (worst +26.3 ps at SS, +23.8 ps at FF) and the
+  flow's final table against sign-off's (`make check-timing`, within
+  0.00 ps).
+- Short outline: it reproduced run 28 up to its detailed route, which had
+  not finished when the run was stopped at the hand-over, so its ECO,
+  sign-off and own checks did not run. The new route rounds were judged on
+  run 28's routed short database instead (trial B of record 29): clean
+  after five rounds, where run 28 stopped after eight.
 
 Release 1.0 (`7b9dfcc`) stays the latest release. The figures of the
-targets table below are run 28's for the base outline and run 26's for the
+targets table below are run 29's for the base outline and run 26's for the
 short outline.
 
 ## Release 1.0
@@ -97,8 +97,8 @@ Release notes:
 ## Since release 1.0
 
 The RTL is release 1.0's. The layout scripts differ in the following, all
-in run 28 (`8f7b875`) and, on the base outline, through sign-off there
-(records 27 and 28):
+but the last in run 28 (`8f7b875`), all in run 29 (`ff99f6c`), and on the
+base outline through sign-off in both (records 27 to 29):
 
 - Port leaves (`flow/lib/port_leaves.tcl`): at the tree stage of both
   outlines, after the chain reorder, port registers more than 25 ps from
@@ -126,39 +126,48 @@ in run 28 (`8f7b875`) and, on the base outline, through sign-off there
 - The base's scan chain tail takes only a buffer that feeds the scan output
   alone, as the short outline's did (run 28: scan shift and the gate-level
   runs pass).
+- ECO route rounds (`flow/lib/eco_route.tcl`, `ff99f6c`, record 29): the
+  router does not mark corner spacing against held nets, so a round routes
+  again only the net of each check marker that the last round routed, and
+  lays a routing obstruction, the marker grown by 20 nm, over each marker
+  so far for the detailed route alone. Markers on M1, M2 and their cuts,
+  where an obstruction can cover pin access, route both nets again as
+  before. Trial B on run 28's short ECO: 10, 4, 2, 1, 1 and 0 markers; run
+  29's base: 1 marker, then none.
 
 ## Targets and results
 
 The table compares the specification's targets with what was measured, for
-each outline. The base outline's figures come from run 28 at `8f7b875`,
-the short outline's from run 26 at `7b9dfcc` (release 1.0), since the short
-outline stopped in its ECO in run 28; the Runs column names base, then
-short.
+each outline. The base outline's figures come from run 29 at `ff99f6c`
+(equal to run 28's at `8f7b875` in every figure given here), the short
+outline's from run 26 at `7b9dfcc` (release 1.0), since the short outline
+stopped in its ECO in run 28 and did not finish in run 29; the Runs column
+names base, then short.
 
 | Target (specification) | Base outline | Short outline | Runs |
 |---|---|---|---|
-| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +70.2 ps, TNS 0 | +70.2 ps, TNS 0 | 28, 26 |
-| 800 MHz after global routing and repair | setup +2.6 ps on the platform's wire values, hold +8.0 ps on the scaled ones | setup +10.0 ps, hold +8.0 ps | 28, 26 |
-| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +11.8 ps at SS in `func` (-1.0 before the ECO); hold +5.87 ps at SS, +9.40 ps at TT, +3.16 ps at FF; passes | setup +14.9 ps at SS in `func` (-0.7 before the ECO); hold +13.96 ps at SS, +10.8 ps at TT, +2.94 ps at FF; passes | 28, 26 |
-| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 28, 26 |
-| About 50,000 placed cells (an estimate), at most 100,000 | 76,187 placed; 72,091 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03) | 75,391 placed, from the base's netlist | 28, 26 |
-| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 28, 26 |
-| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,272.6 um2 of cells, 46.1% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,194.4 um2 of cells | 28, 26 |
+| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +70.2 ps, TNS 0 | +70.2 ps, TNS 0 | 29, 26 |
+| 800 MHz after global routing and repair | setup +2.6 ps on the platform's wire values, hold +8.0 ps on the scaled ones | setup +10.0 ps, hold +8.0 ps | 29, 26 |
+| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +11.8 ps at SS in `func` (-1.0 before the ECO); hold +5.87 ps at SS, +9.40 ps at TT, +3.16 ps at FF; passes | setup +14.9 ps at SS in `func` (-0.7 before the ECO); hold +13.96 ps at SS, +10.8 ps at TT, +2.94 ps at FF; passes | 29, 26 |
+| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 29, 26 |
+| About 50,000 placed cells (an estimate), at most 100,000 | 76,187 placed; 72,091 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03) | 75,391 placed, from the base's netlist | 29, 26 |
+| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 29, 26 |
+| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,272.6 um2 of cells, 46.1% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,194.4 um2 of cells | 29, 26 |
 | Short outline: 7% of the height off the north edge | | 260.28 x 120.96 um; north pins moved down in order (9.180 um), the others in place | 26 |
-| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 28, 26 |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 28, 26 |
-| SLVT share at most 32% | 3.9% | 4.0% | 28, 26 |
-| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after two checks | 0 violations after 6 passes, no overflow; ECO routes clean after two checks (run 28: still two markers after eight checks, see above) | 28, 26 |
-| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.34% on VDD, 1.52% on VSS | 1.62% on VDD, 1.31% on VSS | 28, 26 |
-| Idle power at most 15% of full-load standard-cell power | 9.2%: 2.179 mW of 23.725 mW in the standard cells (77.72 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.8%: 2.070 mW in the standard cells (77.46 mW in all at full load) | 28, 26 |
-| Clock-pin slew at most 60 ps at TT; port skew | 51.05 ps; sign-off port skew 26.2 ps at SS against 62.5 ps; mean insertion 367.8 ps (`clk_core`) and 335.1 ps (`clk_cfg`) at SS | 45.64 ps; sign-off port skew 27.0 ps at SS against 62.5 ps; mean insertion 379.7 ps (`clk_core`) and 361.2 ps (`clk_cfg`) at SS | 28, 26 |
-| Slew at most 0.32 ns at SS | worst 0.3044 ns at SS | worst 0.2982 ns at SS | 28, 26 |
-| Port registers within 30 ps of their clock's mean (own check) | passes at extraction: worst +26.3 ps at SS and +23.8 ps at FF (`s_axis`); release 1.0 missed it on 9 registers at SS and 8 at FF | misses: 1 register at FF, `u_stream_input.beat_high_plus[12]` at +30.3 ps; none at SS (run 28, routed before its ECO: passes, worst -22.9 ps at SS and +21.5 ps at FF) | 28, 26 |
-| Scan: every chain shifts without loss | 16 chains, 15,575 flops, pass | 16 chains, 15,575 flops, pass | 28, 26 |
-| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 28, 26 |
+| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 29, 26 |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 29, 26 |
+| SLVT share at most 32% | 3.9% | 4.0% | 29, 26 |
+| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after two checks | 0 violations after 6 passes, no overflow; ECO routes clean after two checks (run 28: still two markers after eight checks; the rounds of `ff99f6c` routed that ECO clean in six checks, trial B of record 29) | 29, 26 |
+| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.34% on VDD, 1.52% on VSS | 1.62% on VDD, 1.31% on VSS | 29, 26 |
+| Idle power at most 15% of full-load standard-cell power | 9.2%: 2.179 mW of 23.725 mW in the standard cells (77.72 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.8%: 2.070 mW in the standard cells (77.46 mW in all at full load) | 29, 26 |
+| Clock-pin slew at most 60 ps at TT; port skew | 51.05 ps; sign-off port skew 26.2 ps at SS against 62.5 ps; mean insertion 367.8 ps (`clk_core`) and 335.1 ps (`clk_cfg`) at SS | 45.64 ps; sign-off port skew 27.0 ps at SS against 62.5 ps; mean insertion 379.7 ps (`clk_core`) and 361.2 ps (`clk_cfg`) at SS | 29, 26 |
+| Slew at most 0.32 ns at SS | worst 0.3044 ns at SS | worst 0.2982 ns at SS | 29, 26 |
+| Port registers within 30 ps of their clock's mean (own check) | passes at extraction: worst +26.3 ps at SS and +23.8 ps at FF (`s_axis`); release 1.0 missed it on 9 registers at SS and 8 at FF | misses: 1 register at FF, `u_stream_input.beat_high_plus[12]` at +30.3 ps; none at SS (run 28, routed before its ECO: passes, worst -22.9 ps at SS and +21.5 ps at FF) | 29, 26 |
+| Scan: every chain shifts without loss | 16 chains, 15,575 flops, pass | 16 chains, 15,575 flops, pass | 29, 26 |
+| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 29, 26 |
 | The short outline keeps the base's logic and pin order (`[frozen]`) | | pass, with the generated except list of reconnected scan inputs; `equiv` passes | 26 |
-| The routed netlist matches the RTL (signoff `rtl`) | open (`tool:`): outputs, clocks and resets match; 349 register next states and 1 SRAM input differ; `make check-rtl-synth` passes | open (`tool:`), as in the base outline | 28, 26 |
-| Sign-off verdict | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | 28, 26 |
+| The routed netlist matches the RTL (signoff `rtl`) | open (`tool:`): outputs, clocks and resets match; 349 register next states and 1 SRAM input differ; `make check-rtl-synth` passes | open (`tool:`), as in the base outline | 29, 26 |
+| Sign-off verdict | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | 29, 26 |
 
 
 ## Status
@@ -176,9 +185,9 @@ Closed:
 - The base outline, every sign-off check but `rtl` (runs 20, 22, 25, 26 and
   28): setup and hold in both modes at every corner, slew, routing, DRC,
   LVS, IR drop, clocks, power, the die-area goal, SLVT share and
-  utilization; and in run 28 every own check, the port window among them
-  (worst +26.3 ps at SS, +23.8 ps at FF), with the flow's final table equal
-  to sign-off's.
+  utilization; and in runs 28 and 29 every own check, the port window among
+  them (worst +26.3 ps at SS, +23.8 ps at FF), with the flow's final table
+  equal to sign-off's.
 - The short outline, from the base's final netlist (run 26): every sign-off
   check but `rtl`, among them hold at every corner (run 25 missed it at SS
   by 0.417 ps), IR drop, routing, slew, the die-area goal, `[frozen]` logic
@@ -189,27 +198,37 @@ Closed:
   corner, with their read-back check, seen to fail on four damaged copies.
 - The own checks, each seen to fail on a bad input: scan shift, clock
   insertion and skew, SLVT share and outline, idle power, four-state reset,
-  views, the short outline's pins, the `[frozen]` except list and the `rtl`
-  check on the synthesized netlist.
+  views, the short outline's pins, the `[frozen]` except list, the `rtl`
+  check on the synthesized netlist, the timing agreement and the ECO route
+  check's marker reader (`make check-eco-markers-bad`, in `make test`).
 
 Open:
 - Neither outline gives `SIGNOFF PASS`: sign-off's `rtl` check on the routed
   netlist of either outline finds 349 register next states and one SRAM
-  input different (runs 19 to 26, and the base in run 28). The verdict
+  input different (runs 19 to 26, and the base in runs 28 and 29). The verdict
   changes with the scan inputs' connections alone (run 17, see Tools), so
   the row stands as `tool:` in `signoff/pending`, and `make check-rtl-synth` (pass) with `equiv` (pass)
   stands in. It was tried again under signoff 1.6d in records 17 and 24 and
-  in runs 25, 26 and 28 (base only), with the same items.
+  in runs 25, 26, 28 and 29 (the last two on the base only), with the same
+  items.
 - Release 1.1: run 28 signed off the base outline of `8f7b875` but stopped
   the short outline in its ECO, whose route checks still found two
-  corner-spacing markers after eight rounds (12, 9, 18, 17, 13, 17, 12 and 4
-  nets in markers). A held net is a special net to the router, which does
-  not mark corner spacing against it, so each round moved the marker to
-  another neighbour of two long nets; routing the nets within 1 um of the
-  markers as well gave 20 markers in a trial (record 28). A route in which
-  those neighbours are not held as special shapes is not tried, and a
-  release run of both outlines is still to come. The stop stands as row
-  `short_eco_route` in `signoff/pending`.
+  corner-spacing markers after eight rounds: a held net is a special net to
+  the router, which does not mark corner spacing against it, so each round
+  moved the marker to another neighbour of two long nets. `ff99f6c` routes
+  only the net of a marker that the last round routed, under an obstruction
+  over the marker (M3 and above); on run 28's routed short database this
+  cleared in five rounds (trial B, record 29). Run 29, the release run of
+  `ff99f6c`, signed off the base outline again with every own check
+  passing, but its short outline had not finished its detailed route at the
+  hand-over. A release run of both outlines, about 4.5 h, is still to come;
+  the short outline's ECO stop stands as row `short_eco_route` in
+  `signoff/pending` until one passes.
+- The ECO's guards are judged on two ECOs, run 28's short one (trial B) and
+  run 29's base one. An obstruction on M3 or above could still cover a via
+  of pin access, though none did there; markers on M2 route both nets again
+  and can come back when one of them is later routed alone (trial B,
+  check 5).
 - The own port-window check on the short outline: release 1.0 missed it on
   one register at FF (`u_stream_input.beat_high_plus[12]`, +30.3 ps). In
   run 28 it passed on the routed database before the ECO (worst -22.9 ps
@@ -272,7 +291,7 @@ routed one; `make check-rtl-synth-bad` changes one gate and must fail.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: lint, model self-check, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the idle power check on its bad input, synthesis and global placement of the base outline, the power source check, the floorplan check and `signoff run --early` |
+| `make ci` | The test command: lint, model self-check, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the idle power, timing agreement and ECO marker reader checks on their bad inputs, synthesis and global placement of the base outline, the power source check, the floorplan check and `signoff run --early` |
 | `make lint` | Verilator lint at `SLOTS` 8 and 4; `SLOTS = 16` must be refused |
 | `make cases` | Regenerates `tests/cases/` from the reference model in `model/` |
 | `make place THREADS=8` | Synthesis, floorplan with scan, placement and timing repair of the base outline |
@@ -285,6 +304,7 @@ routed one; `make check-rtl-synth-bad` changes one gate and must fail.
 | `make check-rtl-synth check-rtl-synth-bad` | Sign-off's `rtl` check on the synthesized netlist, and on a copy with one gate changed, which must fail |
 | `make check-scan check-clocks check-cells` | The own scan, clock and cell checks on the routed design (`-short` for the short outline) |
 | `make check-timing check-timing-bad` | The flow's final table (`reports/6_final.corners.rpt`) against sign-off's slack items for the same database, within 1 ps (`-short` for the short outline); the bad target must fail on a 1.5 ps difference and on a missing corner |
+| `make check-eco-markers-bad` | The ECO route check's reader of router markers (`flow/lib/eco_route.tcl`) on hand-written reports in `tests/cases/checks`: three markers must be read as listed, and a marker without its layer must stop the reader |
 | `make check-pins-short check-floorplan-short check-floorplan-bad` | The short outline's pins against the base's pin file (north pins moved down with the edge in order, the others in place); the bad target moves one pin and passes only if the check fails |
 | `make power-sources` | Regenerates `signoff/gdeflate_frontend.power.toml` from the grid |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
