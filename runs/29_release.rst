@@ -40,9 +40,9 @@ the route began; the cause of the rest is not known. The passes left run
 28's violation counts (29,401, 4,590, 3,150, 72, 2, 2 and 0). The short outline was laid out from the base's final netlist
 from 06:12, beside the base's sign-off.
 
-The short outline's figures in section 5 are those read up to the time of
-this record; the session that ran it had to hand over before the short
-outline's sign-off could end (section 8).
+The short outline's figures in section 5 are those read up to the
+hand-over, when the run was stopped inside the short outline's ECO route
+rounds (section 8).
 
 3. ECO Route Rounds
 ===================
@@ -162,16 +162,19 @@ run 28 in every figure read: the same 4 port leaves
 (``reports/4_port_leaves.rpt`` equal), and the stage table from
 ``2_floorplan`` to ``5_repaired_clock`` equal to run 28's to the last digit
 (record 28, section 4: ``4_tree`` -85.6 ps, ``5_repaired`` +2.4 ps,
-``5_repaired_clock`` +9.7 ps). Its detailed route began at 06:51 and its
-first pass left 30,837 violations, as run 28's did; it ran slower than run
-28's, beside the base's sign-off and own checks (first pass 56 min).
+``5_repaired_clock`` +9.7 ps). Its route stage began at 06:51; the
+detailed route took 1 h 35 min at twelve threads (run 28: 1 h 21 min),
+beside the base's sign-off and own checks until 07:27, and its passes left
+run 28's violation counts (30,837, 4,586, 3,376, 68, 5, 5 and 0).
 
-At the hand-over the detailed route had not finished, so the short
-outline's ECO, final stage, sign-off and own checks of run 29 had not run.
-The ECO's route rounds of ``ff99f6c`` on this outline are known only from
-trial B (section 3), which ran them on run 28's routed database; since run
-29 reproduced run 28 up to its route, its ECO starts from the same inputs,
-but that is expected, not measured.
+Its ECO then repeated trial B of section 3 in every figure read: 26 cells
+to SLVT (setup +12.4 ps), 23 delay cells at 23 hold endpoints, the same 10
+markers on the first check, and the route checks' lists of 9, 4, 2, 1 and
+2 nets to route again over its first five checks, trial B's to the net
+(logs ``5_eco_check1.log`` to ``5_eco_check5.log``, up to 09:09 UTC).
+
+The run was stopped at the hand-over after that, so its later checks, the
+short outline's final stage, sign-off and own checks did not run in run 29.
 
 6. The ``rtl`` Rows
 ===================
@@ -195,17 +198,18 @@ not tried again, since its layout did not finish.
   passing.
 - The short outline's ECO stop of run 28: the cause (a marker against a
   held net, which the router does not see) is met by the guards of section
-  3, and trial B routed run 28's short ECO clean in five rounds. Not yet
-  shown in a release run.
-- Item 6, release 1.1: not reached; the short outline of run 29 did not
-  finish before the hand-over.
+  3; trial B routed run 28's short ECO clean in five rounds, and run 29's
+  short ECO repeated trial B's rounds as far as it ran (five checks). A
+  clean route check in a release run is not yet shown.
+- Item 6, release 1.1: not reached; run 29 was stopped inside the short
+  outline's ECO at the hand-over.
 
 8. Not Done
 ===========
 
 - Release 1.1 is not reached. Run 29's base outline is signed off with
-  every own check passing; its short outline was still in its detailed
-  route at the hand-over, and a stop ends every run. Release 1.0 stays the
+  every own check passing; its short outline was inside its ECO's route
+  rounds at the hand-over, and a stop ends every run. Release 1.0 stays the
   latest release. A release run of both outlines takes about 4.5 h at twelve
   threads (run 28: 4 h 32 min to the short outline's ECO stop), so the next
   one has to start at the beginning of a session.

@@ -127,6 +127,6 @@ under the run's number.
    29   ff99f6c      short    5_eco     +12.4      0         -2.2      0      0         Trial B on run 28's route: clean, 5 rounds
    29   ff99f6c      base     6_final   +11.8      0         +3.2      0      0         Clean clone; equals run 28; ECO 1 marker
    29   ff99f6c      base     signoff   +11.8      0         +3.2      0      0         SIGNOFF OPEN, rtl row; own checks pass
-   29   ff99f6c      short    4_tree    -85.6      -2,402.3  -49.0     .      .         Equals run 28; route unfinished at stop
+   29   ff99f6c      short    5_eco     +12.4      0         -2.2      0      .         As trial B; stopped after 5 route checks
    29   d53f435      base     3_global  .          .         .         .      .         CI passed, 28 min on 3 cores beside run 29
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

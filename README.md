@@ -38,11 +38,12 @@ rounds from `8f7b875`, whose release run (run 28, record
   window at extraction (worst +26.3 ps at SS, +23.8 ps at FF) and the
   flow's final table against sign-off's (`make check-timing`, within
   0.00 ps).
-- Short outline: it reproduced run 28 up to its detailed route, which had
-  not finished when the run was stopped at the hand-over, so its ECO,
-  sign-off and own checks did not run. The new route rounds were judged on
-  run 28's routed short database instead (trial B of record 29): clean
-  after five rounds, where run 28 stopped after eight.
+- Short outline: it reproduced run 28 up to its detailed route, and its
+  ECO repeated trial B of record 29, which ran the new rounds on run 28's
+  routed short database and was clean after five rounds where run 28
+  stopped after eight. Run 29 was stopped at the hand-over inside those
+  rounds (after five checks, with trial B's lists of 9, 4, 2, 1 and 2 nets),
+  so the short outline's sign-off and own checks did not run.
 
 Release 1.0 (`7b9dfcc`) stays the latest release. The figures of the
 targets table below are run 29's for the base outline and run 26's for the
@@ -220,8 +221,8 @@ Open:
   over the marker (M3 and above); on run 28's routed short database this
   cleared in five rounds (trial B, record 29). Run 29, the release run of
   `ff99f6c`, signed off the base outline again with every own check
-  passing, but its short outline had not finished its detailed route at the
-  hand-over. A release run of both outlines, about 4.5 h, is still to come;
+  passing, but was stopped at the hand-over inside the short outline's ECO
+  route rounds, which were repeating trial B's. A release run of both outlines, about 4.5 h, is still to come;
   the short outline's ECO stop stands as row `short_eco_route` in
   `signoff/pending` until one passes.
 - The ECO's guards are judged on two ECOs, run 28's short one (trial B) and
