@@ -480,8 +480,9 @@ proc eco_drc_markers {tag window} {
         }]]
         lappend markers [list [string trim $type] $nets [list $x1 $y1 $x2 $y2] $layer]
     }
-    if {[llength $markers] != [regexp -all {violation type:} $text]} {
-        error "$tag: [regexp -all {violation type:} $text] markers in $report, [llength $markers] read"
+    set reported [regexp -all {violation type:} $text]
+    if {[llength $markers] != $reported} {
+        error "$tag: $reported markers in $report, [llength $markers] read"
     }
     return $markers
 }

@@ -222,9 +222,9 @@ Open:
   cleared in five rounds (trial B, record 29). Run 29, the release run of
   `ff99f6c`, signed off the base outline again with every own check
   passing, but was stopped at the hand-over inside the short outline's ECO
-  route rounds, which were repeating trial B's. A release run of both outlines, about 4.5 h, is still to come;
-  the short outline's ECO stop stands as row `short_eco_route` in
-  `signoff/pending` until one passes.
+  route rounds, which were repeating trial B's. A release run of both
+  outlines, about 4.5 h, is still to come; the short outline's ECO stop
+  stands as row `short_eco_route` in `signoff/pending` until one passes.
 - The ECO's guards are judged on two ECOs, run 28's short one (trial B) and
   run 29's base one. An obstruction on M3 or above could still cover a via
   of pin access, though none did there; markers on M2 route both nets again
