@@ -17,7 +17,9 @@ release 1.0's (frozen at ``726c287``); its layout scripts are run 28's
 ``flow/lib/eco.tcl``; section 3), which stopped run 28's short outline.
 The test of the route check's marker reader (``make
 check-eco-markers-bad``) came after the run's commit, in ``d53f435``, and
-is not part of the run.
+is not part of the run; ``bae56c4`` then counts the report's markers once
+in ``eco_drc_markers`` instead of twice, with the same condition and
+message, so the head's ECO scripts differ from the run's in that line.
 
 2. Run
 ======
@@ -73,7 +75,16 @@ A round now (``flow/lib/eco_route.tcl``, ``eco_check_drc``,
 Two trials ran the short outline's ECO stage (``flow/lib/eco.tcl``) again
 on a copy of run 28's short ``build/flow`` (its ``5_route.odb`` and SPEF
 unchanged), at twelve threads, with ``FLOW_OUTLINE=short FLOW_THREADS=12
-FLOW_OUT=<copy>/short``. Both reproduced run 28 up to the first check: 26
+FLOW_OUT=<copy>/short``, from the clone of ``main`` at each trial's
+commit, with ``R`` the copy's ``build/flow``::
+
+   FLOW_DESIGN=gdeflate_frontend FLOW_OUTLINE=short FLOW_THREADS=12 FLOW_OUT=$R/short \
+       FLOW_BLOCK_DIR=flow/gdeflate_frontend FLOW_SYNTH_DIR=$R/synth FLOW_LIB_DIR=$R/lib \
+       taskset -c 0-11 openroad -no_init -no_splash -exit -threads 12 \
+       -log $R/short/logs/5_eco.log flow/lib/eco.tcl
+
+after removing the copy's ``5_eco.*`` files, logs and reports. Both
+reproduced run 28 up to the first check: 26
 cells to SLVT, 23 delay cells at 23 endpoints, 46 nets routed in with 5
 router violations, and the same 10 markers on 9 nets.
 
@@ -115,7 +126,20 @@ swaps and 6 ECO delay cells at the same endpoints. Sign-off's item lines of
 ``slack``, ``corners``, ``clocks``, ``electrical``, ``ir``, ``power``,
 ``routing``, ``drc``, ``placement`` and ``size`` (114 lines) equal run 28's
 in every figure, and of the figures that ``--record`` writes only the
-routed wire length moved: 582,467 um against 582,466 um.
+routed wire length moved: 582,467 um against 582,466 um. The ECO's cell
+reports (``5_eco_hold_cells.rpt``, ``5_eco_swapped.corners.rpt``) equal run
+28's; in ``6_final.eco_cells.rpt`` the final sessions read the delay cell of
+``g_slot[0].d3_bits[62]`` ``SI`` raising its hold by 13.54 ps against run
+28's 13.16 ps, every other row being equal.
+
+The layout picture of the base's final database
+(``runs/figures/route_base.png``) was drawn after the run by
+``scripts/layout_picture.tcl`` of ``ff99f6c`` on cores 12 to 14, with the
+``FLOW_*`` environment of the trials' line above (``FLOW_OUTLINE=base``,
+``FLOW_THREADS=3``, ``R`` the run's ``build/flow``)::
+
+   PICTURE_ODB=$R/base/6_final.odb PICTURE_PNG=route_base.png FLOW_OUTLINE=base \
+       openroad -no_init -no_splash -exit -threads 3 scripts/layout_picture.tcl
 
 The ECO's route checks found one marker, corner spacing on M3 between the
 clock net ``clknet_0__067822_`` (held) and the new delay cell's net
@@ -215,7 +239,7 @@ not tried again, since its layout did not finish.
   one has to start at the beginning of a session.
 - The short outline's port window, timing agreement, ECO delay cells and
   layout picture at ``ff99f6c`` are not measured; the README keeps run 26's
-  short figures.
+  short figures and picture.
 - ``rtl`` was tried again on the base outline only.
 - The guards are judged on one ECO of each outline (trial B and run 29's
   base). A guard on M3 and above could still cover a pin access via; none

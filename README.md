@@ -14,9 +14,9 @@ outlines: the base outline (260.28 x 130.14 um) and the short outline
 
 ![Routed short outline](runs/figures/route_short.png)
 
-The base picture shows the final database of run 28 (`8f7b875`), the short
+The base picture shows the final database of run 29 (`ff99f6c`), the short
 one that of run 26 (release 1.0), since the short outline did not finish in
-run 28 (`scripts/layout_picture.tcl`, as `make picture PICTURE_STAGE=6_final`
+runs 28 and 29 (`scripts/layout_picture.tcl`, as `make picture PICTURE_STAGE=6_final`
 and `make picture-short` run it), by cell class: SRAM macros (dark), flops
 (green), logic (blue), buffers (orange), clock gates (magenta) and clock
 buffers.
