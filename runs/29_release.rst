@@ -75,7 +75,7 @@ A round now (``flow/lib/eco_route.tcl``, ``eco_check_drc``,
 Two trials ran the short outline's ECO stage (``flow/lib/eco.tcl``) again
 on a copy of run 28's short ``build/flow`` (its ``5_route.odb`` and SPEF
 unchanged), at twelve threads, with ``FLOW_OUTLINE=short FLOW_THREADS=12
-FLOW_OUT=<copy>/short``, from the clone of ``main`` at each trial's
+FLOW_OUT=<copy>/short``, from a working tree holding each trial's
 commit, with ``R`` the copy's ``build/flow``::
 
    FLOW_DESIGN=gdeflate_frontend FLOW_OUTLINE=short FLOW_THREADS=12 FLOW_OUT=$R/short \
