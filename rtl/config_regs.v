@@ -30,6 +30,7 @@ module config_regs #(
     output reg        idle,
 
     output reg        start_toggle,
+    input             run_toggle,
     input             done_toggle,
     input             tile_error,
     input      [2:0]  tile_cause,
@@ -49,7 +50,6 @@ module config_regs #(
     reg [1:0] control;
     reg [1:0] irq_status;
     reg [3:0] error_cause;
-    reg       busy;
     reg       done_first;
     reg       done_second;
     reg       done_seen;
@@ -60,25 +60,23 @@ module config_regs #(
     // Tile completion from the core
     // =========================================================================
 
+    // While either domain is in reset, the retiming flops, done_seen and
+    // start_toggle load the core's toggles directly (the clocks are related).
+    // A completion before the last reset edge is dropped, and a tile that
+    // outlives a cfg reset keeps busy at 1 until it is recorded.
     always @(posedge clock) begin
-        if (reset) begin
-            done_first <= 1'b0;
-            done_second <= 1'b0;
+        if (reset || core_reset) begin
+            done_first <= done_toggle;
+            done_second <= done_toggle;
+            done_seen <= done_toggle;
         end else begin
             done_first <= done_toggle;
             done_second <= done_first;
+            done_seen <= done_second;
         end
     end
 
     wire tile_done = (done_second != done_seen) & ~core_reset;
-
-    always @(posedge clock) begin
-        if (reset || core_reset) begin
-            done_seen <= 1'b0;
-        end else begin
-            done_seen <= done_second;
-        end
-    end
 
     // =========================================================================
     // Write channel
@@ -91,6 +89,7 @@ module config_regs #(
     wire write_control = write_accept & (write_word == 10'h001) & byte_zero;
     wire write_start   = write_accept & (write_word == 10'h002) & byte_zero & s_axil_wdata[0];
     wire write_clear   = write_accept & (write_word == 10'h004) & byte_zero;
+    wire busy          = ~core_reset & (start_toggle != done_seen);
     wire start_refused = write_start & (busy | core_reset);
     wire start_tile    = write_start & ~busy & ~core_reset;
 
@@ -121,15 +120,13 @@ module config_regs #(
     wire [1:0] clear_bits  = write_clear ? s_axil_wdata[1:0] : 2'b00;
     wire [1:0] status_next = (irq_status & ~clear_bits) | done_bits;
     wire [1:0] control_next = write_control ? s_axil_wdata[1:0] : control;
-    wire       busy_next    = ~core_reset & (start_tile | (busy & ~tile_done));
+    wire       busy_next    = ~core_reset & ((start_toggle ^ start_tile) != done_second);
 
     always @(posedge clock) begin
         if (reset) begin
             control <= 2'b00;
             irq_status <= 2'b00;
             error_cause <= 4'd0;
-            busy <= 1'b0;
-            start_toggle <= 1'b0;
             irq <= 1'b0;
             idle <= 1'b0;
         end else begin
@@ -138,14 +135,16 @@ module config_regs #(
             if (tile_done && tile_error) begin
                 error_cause <= {1'b0, tile_cause};
             end
-            busy <= busy_next;
-            if (core_reset) begin
-                start_toggle <= 1'b0;
-            end else if (start_tile) begin
-                start_toggle <= ~start_toggle;
-            end
             irq <= ~core_reset & |(status_next & control_next);
             idle <= ~core_reset & ~busy_next & ~core_busy & output_empty;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset || core_reset) begin
+            start_toggle <= run_toggle;
+        end else if (start_tile) begin
+            start_toggle <= ~start_toggle;
         end
     end
 

@@ -477,6 +477,7 @@ module gdeflate_frontend #(
     // =========================================================================
 
     wire        start_toggle;
+    wire        run_toggle;
     wire        done_toggle;
     wire [31:0] tile_count;
     wire [31:0] block_count;
@@ -491,6 +492,7 @@ module gdeflate_frontend #(
         .reset              (core_reset),
         .cfg_reset          (cfg_reset_in_core),
         .start_toggle       (start_toggle),
+        .run_toggle         (run_toggle),
         .done_toggle        (done_toggle),
         .tile_error         (tile_error),
         .tile_cause         (tile_cause),
@@ -564,6 +566,7 @@ module gdeflate_frontend #(
         .irq            (irq),
         .idle           (idle),
         .start_toggle   (start_toggle),
+        .run_toggle     (run_toggle),
         .done_toggle    (done_toggle),
         .tile_error     (tile_error),
         .tile_cause     (tile_cause),

@@ -11,6 +11,7 @@ module tile_control #(
     input                     cfg_reset,
 
     input                     start_toggle,
+    output reg                run_toggle,
     output reg                done_toggle,
     output reg                tile_error,
     output reg [2:0]          tile_cause,
@@ -105,7 +106,6 @@ module tile_control #(
 
     reg start_first;
     reg start_second;
-    reg start_seen;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -117,14 +117,17 @@ module tile_control #(
         end
     end
 
-    wire start_pending = (start_second != start_seen) & ~cfg_reset;
+    // run_toggle is the acknowledge. A cfg reset leaves both toggles of the
+    // core alone, and the cfg end takes their values, so a tile that outlives
+    // the reset is still owed a record.
+    wire start_pending = (start_second != run_toggle) & ~cfg_reset;
     wire start_tile    = start_pending & (state == S_IDLE);
 
     always @(posedge clock) begin
-        if (reset || cfg_reset) begin
-            start_seen <= 1'b0;
+        if (reset) begin
+            run_toggle <= 1'b0;
         end else if (start_tile) begin
-            start_seen <= start_second;
+            run_toggle <= ~run_toggle;
         end
     end
 
@@ -244,6 +247,7 @@ module tile_control #(
             if (error_now) begin
                 state <= S_DRAIN;
                 drain_target <= T_DISCARD;
+                count_block <= 1'b0;
             end else begin
                 case (state)
                     S_IDLE: begin
@@ -404,7 +408,7 @@ module tile_control #(
     wire tile_done = (state == S_MARKER_WAIT) & marker_sent;
 
     always @(posedge clock) begin
-        if (reset || cfg_reset) begin
+        if (reset) begin
             done_toggle <= 1'b0;
         end else if (tile_done) begin
             done_toggle <= ~done_toggle;

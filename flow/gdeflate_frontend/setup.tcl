@@ -48,7 +48,7 @@ set synth_dont_use [concat $dont_use SDFH*]
 # Corners
 # =============================================================================
 
-# Liberty by corner: slow SS 0.63 V 100 C, fast FF 0.77 V 25 C, typical TT.
+# Liberty by corner: slow SS 0.63 V 100 C, fast FF 0.77 V 0 C, typical TT.
 # The SRAMs have one typical view, which every corner reads.
 proc cell_libs {tag} {
     global vt_flavours lib_dir
