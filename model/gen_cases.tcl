@@ -727,6 +727,25 @@ proc case_errors {} {
     }
     lappend tiles [good_tile 1]
 
+    # 6: tlast three quarters into a long block, then a good tile
+    set stream ""
+    set data [payload::text 7500]
+    encode::dynamic stream [encode::lz77 $data] 1
+    set raw [encode::finish $stream]
+    set keep [expr {[llength [pack::beats [dict get [pack::tile [parse::stream $raw]] words]]] * 3 / 4}]
+    lappend tiles [tile_spec "tlast after beat $keep of a long block" $raw $data 6 [dict create keep $keep]]
+    lappend tiles [good_tile 0]
+
+    # 6: stored blocks cut in the pass of their last byte and in the pass before
+    foreach {length passes} {280 0 289 1} {
+        set stream ""
+        set data [payload::bytes $length]
+        encode::stored stream $data 1
+        lappend tiles [tile_spec "stored $length bytes, tlast after beat 5" [encode::finish $stream] $data 6 \
+                           [dict create keep 5 check [list {label tile} "check_stored_cut $length $passes \$label \$tile"]]]
+    }
+    lappend tiles [good_tile 2]
+
     return $tiles
 }
 
@@ -778,6 +797,16 @@ proc check_blocks {label tile count} {
         if {[lindex $event 4] >= $count} {
             fail "$label: symbols from block [lindex $event 4], planned $count blocks"
         }
+    }
+}
+
+# The first byte lost to the truncation lies the given number of passes
+# before the block's last byte.
+proc check_stored_cut {length passes label tile} {
+    set lost [dict get $tile symbols]
+    set last [expr {$length - 1}]
+    if {$lost > $last || $last / 32 - $lost / 32 != $passes} {
+        fail "$label: byte $lost lost in pass [expr {$lost / 32}], last byte in pass [expr {$last / 32}]"
     }
 }
 

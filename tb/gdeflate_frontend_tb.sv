@@ -58,8 +58,9 @@ module gdeflate_frontend_tb;
   localparam int F_VALID = 28;
   localparam int F_DIST  = 27;
 
-  localparam int READY_HIGH   = 0;
-  localparam int READY_RANDOM = 1;
+  localparam int READY_HIGH    = 0;
+  localparam int READY_RANDOM  = 1;
+  localparam int READY_PERCENT = 2;
 
   // ===========================================================================
   // Design under test
@@ -978,7 +979,7 @@ module gdeflate_frontend_tb;
         ready_pct = 10 + 40 * $urandom_range(2);
       if (hold_marker && sb_tile >= 0 && sb_ptr >= tile_marker_expect[case_tile(sb_tile)] - hold_margin)
         m_sym_ready = 1'b0;
-      else if (ready_mode == READY_RANDOM)
+      else if (ready_mode == READY_RANDOM || ready_mode == READY_PERCENT)
         m_sym_ready = ($urandom_range(99) < ready_pct);
       else
         m_sym_ready = (ready_mode == READY_HIGH);
@@ -1494,7 +1495,8 @@ module gdeflate_frontend_tb;
     // =========================================================================
 
     static task test_sequence();
-      int long_tile;
+      logic [31:0] value;
+      int          long_tile;
 
       // The first tile that fails in a block header is made long: its last beat
       // loses tlast and random beats follow, past the queue's depth. No bit
@@ -1513,14 +1515,39 @@ module gdeflate_frontend_tb;
       configure(2'b11);
       for (int t = 0; t < n_tiles; t++) begin
         run_tile(t);
-        if (t % 3 == 2)
-          check_counters($sformatf("after tile %0d", t));
+
+        // blocks after every tile, all counters after every third
+        if (t % 3 == 2) begin
+          check_counters($sformatf("after tile %0d (%0d blocks, cause %0d)", t, tile_blocks[t], tile_cause[t]));
+        end
+        else begin
+          read_reg(REG_BLOCK_COUNT, value);
+          check_counter_read(REG_BLOCK_COUNT, value, $sformatf("after tile %0d (%0d blocks, cause %0d)", t,
+                                                               tile_blocks[t], tile_cause[t]));
+        end
       end
       check_counters("after the case");
       check_case_totals();
       if (long_tile >= 0 && filler_taken != filler_count)
         fail($sformatf("%0d of %0d beats after the data of tile %0d taken", filler_taken, filler_count,
                        long_tile));
+    endtask
+
+    static task test_errors();
+      int longest;
+      int tile;
+
+      test_sequence();
+
+      // the longest tile that fails with truncation, from the case's next round
+      longest = -1;
+      for (int t = 0; t < n_tiles; t++)
+        if (tile_cause[t] == 6 && (longest < 0 || tile_symbols[t] > tile_symbols[longest]))
+          longest = t;
+      tile = n_tiles + longest;
+      stream_restart(tile_position(tile));
+      start_behind_cfg_reset(tile, 2'b11);
+      check_counters("after the start behind a failing tile");
     endtask
 
     // =========================================================================
@@ -2103,6 +2130,12 @@ module gdeflate_frontend_tb;
       bit          done;
       int          tile;
       int          waited;
+      int          big;
+
+      big = 0;
+      for (int t = 1; t < n_tiles; t++)
+        if (tile_symbols[t] > tile_symbols[big])
+          big = t;
 
       power_up("cfg_first", 1 << 30);
       configure(2'b11);
@@ -2179,7 +2212,122 @@ module gdeflate_frontend_tb;
 
       configure(2'b11);
       run_tile(tile);
+      tile++;
+
+      // START behind the longest tile across a cfg reset
+      while (case_tile(tile) != big) begin
+        run_tile(tile);
+        tile++;
+      end
+      start_behind_cfg_reset(tile, 2'b00);
       check_counters("at the end");
+    endtask
+
+    // =========================================================================
+    // Test: start behind a tile that runs on through a cfg reset
+    // =========================================================================
+
+    // A cfg reset alone falls 300 cycles into a long tile, with the next tile
+    // queued behind it. The core still runs the tile, so busy must hold and a
+    // START written 30 cycles after the release must be refused. The tile is
+    // then recorded once, with its error.
+    static task start_behind_cfg_reset(int tile, logic [1:0] enables);
+      logic [31:0] value;
+      logic [1:0]  response;
+      logic [1:0]  recorded;
+      bit          done;
+      bit          taken;
+      int          cause;
+      int          markers;
+      int          release_cycle;
+      string       where;
+
+      cause    = tile_cause[case_tile(tile)];
+      recorded = (cause != 0) ? 2'b10 : 2'b01;
+      where    = $sformatf("tile %0d across a cfg reset", tile);
+
+      // the tile and the next, symbols taken in 30% of cycles
+      stream_end = tile_position(tile + 2);
+      configure(enables);
+      ready_mode = READY_PERCENT;
+      ready_pct  = 30;
+      markers    = markers_seen;
+      start_tile(tile);
+
+      // cfg reset alone
+      core_steps(300);
+      reset_pulse(1'b0, 1'b1);
+      release_cycle = cycle;
+      if (enables != 0)
+        write_expect(REG_CONTROL, 32'(enables), RESP_OKAY);
+      while (cycle - release_cycle < 30)
+        core_step();
+      if (markers_seen != markers) begin
+        fail($sformatf("%s: the tile ended before the START", where));
+        end_run();
+      end
+
+      // busy held, START refused
+      read_reg(REG_STATUS, value);
+      if (read_snap_markers == markers && value[2:0] != 3'b001)
+        fail($sformatf("%s: STATUS 0x%08h with the tile running, expected busy 1", where, value));
+      axil_write(REG_START, 32'h1, 4'hF, response, done);
+      taken = done && response == RESP_OKAY;
+      if (!done)
+        fail($sformatf("%s: START got no response", where));
+      else if (write_snap_markers == markers && response != RESP_SLVERR)
+        fail($sformatf("%s: START with the tile running got response %0d, expected SLVERR", where, response));
+
+      // busy until the tile ends
+      fork
+        begin
+          while (markers_seen == markers) begin
+            cfg_steps(16);
+            if (markers_seen == markers) begin
+              read_reg(REG_STATUS, value);
+              if (read_snap_markers == markers && value[2:0] != 3'b001)
+                fail($sformatf("%s: STATUS 0x%08h with the tile running, expected busy 1", where, value));
+            end
+          end
+        end
+        begin
+          wait_tile_end(tile, 2);
+          if (taken)
+            sb_expect(tile + 1);
+        end
+      join
+
+      ready_mode = READY_HIGH;
+
+      // the record, 40 cycles after the marker
+      while (cycle - marker_cycle < 40)
+        core_step();
+      if (cause != 0)
+        shadow_cause = cause;
+      read_expect(REG_IRQ_STATUS, 32'(recorded), 32'h3, $sformatf("40 cycles after the end of %s", where));
+      read_expect(REG_ERROR_CAUSE, shadow_cause, 32'hF, $sformatf("40 cycles after the end of %s", where));
+
+      // A taken START ran the next tile, which is followed to keep later
+      // checks in step.
+      if (taken) begin
+        wait_tile_end(tile + 1, 2);
+        wait_core_ready(where);
+        write_expect(REG_IRQ_STATUS, 32'h3, RESP_OKAY);
+        read_reg(REG_ERROR_CAUSE, value);
+        shadow_cause = value[3:0];
+        wait_idle(where);
+      end
+      else begin
+        finish_tile(tile, "after a cfg reset");
+
+        // the refused start has no effect
+        core_steps(400);
+        read_expect(REG_STATUS, 32'h2, 32'h7, $sformatf("400 cycles after the end of %s", where));
+        read_expect(REG_IRQ_STATUS, 0, 32'h3, $sformatf("400 cycles after the end of %s", where));
+        if (!idle)
+          fail($sformatf("%s: idle is 0 with the next tile not started", where));
+        run_tile(tile + 1);
+      end
     endtask
 
     // =========================================================================
@@ -2936,7 +3084,8 @@ module gdeflate_frontend_tb;
 
     case (test_name)
       "workload":         bench_steps::test_workload();
-      "blocks", "errors": bench_steps::test_sequence();
+      "blocks":           bench_steps::test_sequence();
+      "errors":           bench_steps::test_errors();
       "random":           bench_steps::test_random();
       "starve":           bench_steps::test_starve();
       "control":          bench_steps::test_control();
