@@ -25,10 +25,11 @@ Bench runs are named by their plusargs.
                     reset from the queue, slots and output            minimum reset length includes the gate            ``test=reset_sweep`` and ``test=reset_random``,
                     registers, and ``m_sym_valid`` rises with                                                           each from random registers; ``make xcheck``;
                     random data after release                                                                           gate-level runs of sign-off (run 10)
-   R2     serious   ``rst_cfg_n`` alone after a finished tile         Either reset clears both ends of the start        Bench ``test=reset_cfg``, ``test=reset_core``
-                    returns the start toggle to 0 while the core      handshake; each synchronized reset is retimed     (START during core reset), ``test=reset_done``,
-                    copy stays 1, so an unwritten tile starts;        into the other domain; a start during core        ``test=reset_start``, ``test=reset_sweep`` (every
-                    ``rst_core_n`` alone repeats the last start       reset gets SLVERR                                 cycle of both handshakes) and ``test=reset_random``
+   R2     serious   ``rst_cfg_n`` alone after a finished tile         During either reset the cfg end of the start      Bench ``test=reset_cfg``, ``test=reset_core``
+                    returns the start toggle to 0 while the core      handshake takes the core end's state, which a     (START during core reset), ``test=reset_done``,
+                    copy stays 1, so an unwritten tile starts;        core reset clears; each synchronized reset is     ``test=reset_start``, ``test=reset_sweep`` (every
+                    ``rst_core_n`` alone repeats the last start       retimed into the other domain; a start during     cycle of both handshakes) and ``test=reset_random``
+                                                                      core reset gets SLVERR
    R3     serious   ``m_sym_ready`` registered at the pin: ready      The three ready inputs drive their output         Bench ``test=random`` and ``test=control``; port budget of
                     1, 1, 0, 1, 1 loses one group and repeats         registers' load enables directly; a registered    ``m_sym_ready`` in signoff timing
                     another; ``bready`` and ``rready`` repeat a       copy of ``m_sym_ready`` feeds the credits
@@ -78,6 +79,17 @@ Bench runs are named by their plusargs.
                     by a ``clk_cfg`` sampler every other cycle        as held values                                    the model's totals
    R19    minor     A second ``START`` accepted before the core has   ``STATUS.busy`` includes a start still pending    Bench ``test=control``: ``START`` while busy
                     acknowledged the first starts two tiles           in the handshake, and such a write gets SLVERR
+   R20    serious   A ``START`` written after a cfg reset alone,      busy is ``start_toggle`` against the recorded     Bench ``test=reset_cfg``: ``START`` 30
+                    while the core still runs a tile, is accepted:    completion, and during either reset the cfg end   cycles after a minimum cfg reset 300 cycles
+                    the reset cleared busy, and the core starts the   of the handshake takes the core end's toggles,    into the longest tile of the case, with
+                    next tile behind the one running                  so busy holds until the tile is recorded          ready at 30%
+   R21    serious   A tile that fails after such a ``START`` is       No start reaches the core before the record       Bench ``test=errors``: the same sequence on
+                    recorded as done without error: the core clears   (R20), so the outcome stays put until it is       a tile cut at three quarters of its beats,
+                    the tile's outcome when the ``START`` reaches     sampled                                           then ``IRQ_STATUS`` and ``ERROR_CAUSE``
+                    it, before the cfg side samples it
+   R22    minor     ``BLOCK_COUNT`` counts a stored block whose last  The first error clears the pending block count    Bench ``test=blocks`` and ``test=errors``:
+                    pass was issued but which a truncation cuts                                                         ``BLOCK_COUNT`` after every tile; stored
+                    short in a group still in flight                                                                    blocks of 280 and 289 bytes, five beats sent
    =====  ========  ================================================  ================================================  ===========================================
 
 2. Reset tests

@@ -155,8 +155,10 @@ progress without a marker beat, clears the input queue and the counters, and
 drops a start that is still pending. The fetch unit must then send from the
 first beat of a tile, and the back end must discard the symbols of the
 abandoned tile. A cfg reset clears the registers and the AXI4-Lite port, and a
-tile in progress runs to its end, recorded only if it ends after the reset. A
-start written while the core is in reset gets SLVERR. The full rules are in the
+tile in progress runs to its end, recorded only if it ends after the reset.
+``STATUS.busy`` stays 1 until that tile has been recorded or has ended within
+the reset. A start written while the core is in
+reset, or while ``busy`` is 1, gets SLVERR. The full rules are in the
 specification, section 6.2.
 
 No port takes a transfer while the logic behind it is in reset. After a core

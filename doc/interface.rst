@@ -136,7 +136,9 @@ Counters are 32 bits and wrap. They read 0 while the core domain is in reset.
 
 ``STATUS.busy`` is 1 from the cycle after a start is accepted until the tile's
 marker beat has been transferred and the tile has been recorded in
-``IRQ_STATUS``. ``STATUS.idle`` and the ``idle`` port are 1 when no tile is
+``IRQ_STATUS``. A cfg reset alone leaves ``busy`` at 1 while the core still
+runs a tile, and ``busy`` falls when that tile has been recorded, or when it
+ends within the reset. ``STATUS.idle`` and the ``idle`` port are 1 when no tile is
 busy, the output queue is empty and ``m_sym_valid`` is 0. Beats waiting in the
 input queue for a tile that has not started do not clear ``idle``.
 

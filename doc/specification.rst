@@ -389,7 +389,7 @@ domain is held open.
 Each reset must be held low for at least 8 cycles of ``clk_cfg`` (20 ns), with
 both clocks running. That covers two cycles of synchronizer, one cycle for the
 clock gates to open, one cycle of synchronous reset in every register, and two
-cycles of ``clk_cfg`` for the retimed copy to clear the other end of the
+cycles of ``clk_cfg`` for the retimed copy to reach the other end of the
 cross-domain handshake, with margin.
 
 A reset of the core domain alone does the following. The tile in progress is
@@ -400,12 +400,13 @@ from the first ``clk_core`` edge of the synchronized reset. ``s_axis_tready`` is
 there is dropped, and ``STATUS.busy`` reads 0. After release the fetch unit must
 send from the first beat of a tile.
 
-A reset of the cfg domain alone clears the registers of the interface document,
-the cfg end of the handshake and the AXI4-Lite port, and holds every AXI4-Lite
-ready and valid output at 0. The core end of the handshake is cleared, so no
-start is created or repeated. A tile in progress continues to its end, but its
-completion is not recorded if it falls within the cfg reset. ``irq`` and ``idle``
-are 0 while either domain is in reset.
+A reset of the cfg domain alone clears the registers of the interface document
+and the AXI4-Lite port, and holds every AXI4-Lite ready and valid output at 0.
+The core end of the handshake is left as it is, and the cfg end takes its state,
+so no start is created or repeated. A tile in progress continues to its end. Its
+completion is not recorded if it falls within the cfg reset. Otherwise it is
+recorded as for any tile, and until then ``STATUS.busy`` stays 1 and a start is
+refused. ``irq`` and ``idle`` are 0 while either domain is in reset.
 
 6.3 Modes
 ---------
