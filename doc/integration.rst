@@ -208,7 +208,8 @@ rests on the typical-only SRAM models and is an estimate.
 6. Scan
 =======
 
-Full scan covers every flop except the first stage of each reset synchronizer.
+Full scan covers every flop except the first stage of the synchronizer of each
+reset pin.
 Chains stay within one clock domain. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and chains take the port indices in order from west to east.
 Every scan flop shifts through its inverting output, so a chain inverts once

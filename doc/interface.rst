@@ -68,9 +68,11 @@ with ``SLOTS``. Slot ``s`` of a per-slot bus occupies bits ``s * W`` to
 The port follows AXI4-Stream. A beat is transferred on a rising edge of
 ``clk_core`` where ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
 ``s_axis_tready`` is a registered output. It is 0 while the core domain is in
-reset, and 1 whenever the input queue and its skid buffer have room, whether or
-not a tile is active. The queue holds 64 beats, plus two in the skid buffer and
-two in the head and next registers.
+reset, and 1 whenever the skid buffer has room, whether or not a tile is active.
+Once the SRAMs hold a beat, the queue takes at most one beat every two cycles,
+and with no tile active one beat in every two cycles until it is full. Decoding
+takes at most one beat every two cycles at ``SLOTS = 8``. The queue holds 64
+beats, plus two in the skid buffer and two in the head and next registers.
 
 1.3 Symbol output
 -----------------
@@ -93,11 +95,12 @@ read is accepted with ``s_axil_arready`` for one cycle, and its data follows wit
 ``s_axil_rvalid`` and is held until ``s_axil_rready``. No new request is accepted
 on a channel while its response waits. Addresses are byte addresses, and bits 1
 and 0 are ignored. A write changes only the bytes whose strobe is 1. Unmapped
-addresses read as 0 and ignore writes, with an OKAY response.
+addresses read as 0 and ignore writes, with an OKAY response. A write to a
+read-only register is ignored, with an OKAY response.
 
 Where a write and a read are accepted in the same cycle, the read returns the
-value from before the write. A read of a counter returns its value at the
-``clk_cfg`` edge that accepts the read address.
+value from before the write. A read of a counter returns the count of events
+before the ``clk_cfg`` edge that accepts the read address.
 
 All ready and valid outputs are 0 while the cfg domain is in reset.
 
@@ -132,7 +135,8 @@ register's domain, as given in the last column.
                                       ``m_sym_ready`` at 0
    =======  ================  ======  ==================================================  ==========
 
-Counters are 32 bits and wrap. They read 0 while the core domain is in reset.
+Bits that the map does not name read as 0 and ignore writes. Counters are 32
+bits and wrap. They read 0 while the core domain is in reset.
 
 ``STATUS.busy`` is 1 from the cycle after a start is accepted until the tile's
 marker beat has been transferred and the tile has been recorded in
@@ -154,14 +158,17 @@ The outcome where requests meet on one register or resource is listed below.
    =================================================  ==============================================
    Case                                               Outcome
    =================================================  ==============================================
-   ``START`` written while ``busy`` is 1              SLVERR, no effect
-   ``START`` written while the core is in reset       SLVERR, no effect
-   ``START`` written with bit 0 at 0, or strobe 0     OKAY, no effect
+   A start (bit 0 of ``START`` written 1, strobe 0    SLVERR, no effect
+   at 1) while ``busy`` is 1
+   A start while the core is in reset                 SLVERR, no effect
+   ``START`` written with bit 0 at 0, or strobe 0     OKAY, no effect, whatever ``busy`` and the core
+                                                      reset
    A tile ends in the cycle that ``IRQ_STATUS`` is    The new bit is set; the write clears only the
    written to clear                                   bits that were set before
    A write and a read of one register accepted in     The read returns the old value
    the same cycle
-   A counter read while it counts                     The value at the accepting ``clk_cfg`` edge
+   A counter read while it counts                     The count of events before the ``clk_cfg`` edge
+                                                      that accepts the read address
    Beats arriving with no tile active                 Queued until the queue is full
    A tile started with its first beat not yet         Decoding waits for the data
    arrived

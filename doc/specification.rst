@@ -178,10 +178,10 @@ the codes that the block reports, are listed below.
    4     bad block type          ``BTYPE`` is 3.
    5     stored length mismatch  ``NLEN`` is not the ones' complement of ``LEN``.
    6     truncation              A bit from past the tile's last beat is consumed.
-   7     bad code lengths        ``HLIT`` over 29 or ``HDIST`` over 29, a repeat code
-                                 16 with no previous length, a repeat past the end of
-                                 the sequence, or a literal/length code without an
-                                 end-of-block code.
+   7     bad code lengths        ``HLIT`` over 29 or ``HDIST`` over 29, judged when the
+                                 field is read, a repeat code 16 with no previous
+                                 length, a repeat past the end of the sequence, or a
+                                 literal/length code without an end-of-block code.
    ====  ======================  ======================================================
 
 A distance code with no codes at all, or with exactly one code of length 1, is
@@ -400,6 +400,13 @@ from the first ``clk_core`` edge of the synchronized reset. ``s_axis_tready`` is
 there is dropped, and ``STATUS.busy`` reads 0. After release the fetch unit must
 send from the first beat of a tile.
 
+Seen from the cfg domain, the core is in reset from the fourth ``clk_cfg`` edge
+after ``rst_core_n`` falls through the third ``clk_cfg`` edge after it rises. In
+that time ``START`` is refused and ``STATUS`` bit 2 reads 1. A start accepted in
+the first three ``clk_cfg`` edges after the fall gets OKAY and is dropped as a
+pending start, and one accepted from the fourth ``clk_cfg`` edge after the rise
+runs.
+
 A reset of the cfg domain alone clears the registers of the interface document
 and the AXI4-Lite port, and holds every AXI4-Lite ready and valid output at 0.
 The core end of the handshake is left as it is, and the cfg end takes its state,
@@ -413,8 +420,8 @@ refused. ``irq`` and ``idle`` are 0 while either domain is in reset.
 
 Mode ``func`` runs both clocks at speed with ``scan_en`` at 0. Mode ``shift``
 runs both clocks at 10 ns with ``scan_en`` at 1. Capture uses the functional
-timing. Full scan covers every flop except the first stage of each reset
-synchronizer. Chains stay within one clock domain.
+timing. Full scan covers every flop except the first stage of the
+synchronizer of each reset pin. Chains stay within one clock domain.
 
 7. Clock gating and idle power
 ==============================
@@ -507,15 +514,15 @@ and has a 2 um halo in which no row is cut.
                          core width, centred under the strip line, slots   east ``R0``
                          0 to 3 west and 4 to 7 east
    Build table           North centre, under the strip line                ``MY``
-   Code lengths          North centre, 14 um east of the build table       ``MY``
+   Code lengths          North centre, 14 um east of the build table       ``R0``
    ====================  ===============================================  ===========
 
 The queue macros stack only where two of them fit under the strip line with
 their halos. Otherwise they are placed side by side in the south-west, facing
 each other across the queue logic. The build and code-length macros lie between
-the two decode columns, in an x range that no column uses. Both face east,
-because the header decoder and the table builder are placed east of them, toward
-the east column.
+the two decode columns, in an x range that no column uses. The build table
+faces east and the code-length table west, so that their pins face each other
+across the 14 um gap between them.
 
 9.3 Pins
 --------
@@ -573,15 +580,16 @@ logic, or 25 to 30 gate levels. A port path has less. An input of the
 register through a few gates. Outputs are registered at the port.
 
 Placed timing must reach a worst slack of -62 ps (5% of the period) before
-routing. Placement is closed with a margin of about 20 ps, for the clock tree's
-skew and the routed parasitics.
+routing. The setup repairs after placement, after the clock tree and at global
+routing work to 0 ps of slack. At global routing the cells of paths under 10 ps
+then take the fastest flavour, and the ECO keeps 10 ps of setup.
 
 Every SRAM clock pin hangs on the register tree, on a leaf buffer of its own
 fed from the branch of its nearest register leaf. The SRAM inputs must hold for
 50 ps, so the leaf is fed about 60 ps up the branch: the SRAM is clocked 0 to
 150 ps ahead of the registers that feed it, and the read paths gain that lead.
 Hold is repaired at the fast corner with a margin of 15 ps, and the scan links
-with 5 ps.
+with 8 ps.
 
 The unit clock gates stand together at the centre of the registers, so that
 each gated tree starts where the root tree ends. Registers on port paths are
