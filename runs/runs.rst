@@ -129,4 +129,15 @@ under the run's number.
    29   ff99f6c      base     signoff   +11.8      0         +3.2      0      0         SIGNOFF OPEN, rtl row; own checks pass
    29   ff99f6c      short    5_eco     +12.4      0         -2.2      0      .         As trial B; stopped after 5 route checks
    29   d53f435      base     3_global  .          .         .         .      .         CI passed, 28 min on 3 cores beside run 29
+   30   556d351      base     4_tree    .          .         .         .      .         Started 15:26, stopped 15:48 for the tests
+   30   ef4573b      base     3_place   +95.5      0         -14.0     .      .         Restart; stages taken over by content stamps
+   30   ef4573b      base     4_tree    -65.4      -1,425.1  -48.8     .      .         2 port leaves; 2 scan inputs out (+37.2 est)
+   30   ef4573b      base     5_route   +7.9       0         -8.8      0      0         DRT 1 h 13 min, 5 passes, 32.5 GB
+   30   ef4573b      base     6_final   +10.5      0         +3.1      0      0         ECO: 4 delay cells, 3 slew buffers, 3 checks
+   30   ef4573b      base     signoff   +10.5      0         +3.1      0      0         SIGNOFF PASS; window +31.4 at SS, rtl_synth
+   30   ef4573b      short    4_tree    -169.4     -1,095.7  -55.8     .      .         7 port leaves, none out on the estimate
+   30   ef4573b      short    5_route   +6.0       0         -7.9      0      0         DRT 1 h 4 min, 6 passes, 31.4 GB
+   30   ef4573b      short    6_final   +23.4      0         +2.7      0      0         ECO: 18 SLVT, 6 delay cells, 3 checks
+   30   ef4573b      short    signoff   +23.4      0         +2.7      0      0         SIGNOFF FAIL: clock slew 61.9 ps on 4 pins
+   30   ef4573b      base     3_global  .          .         .         .      .         CI passed, 19 min on 3 cores beside run 30
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================
