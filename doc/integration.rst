@@ -30,10 +30,10 @@ are listed below.
    Die (um)            260.28 x 130.14      260.28 x 120.96      flow settings; runs 10 and 11
    Core inset (um)     1.08                 1.08                 flow settings
    Utilization         42.7% at floorplan   46.8% at floorplan   runs 08 and 11
-   Cell area (um2)     12,269.2 routed      12,194.4 routed      run 26
-   Placed cells        76,152               75,391               run 26
-   Sign-off            SIGNOFF OPEN (rtl    SIGNOFF OPEN (rtl    run 26, README
-                       ``tool:`` row)       ``tool:`` row)
+   Cell area (um2)     12,317.5 routed      12,175.0 routed      run 30
+   Placed cells        76,668               75,291               run 30
+   Sign-off            SIGNOFF PASS         SIGNOFF FAIL (clock  run 30, README
+                                            pin slew)
    ==================  ===================  ===================  ==============================
 
 Figures in this document name the run that measured them. A figure that no run
@@ -103,14 +103,13 @@ as the functional ports that the tester drives and strobes.
 ``m_sym_ready``, ``s_axil_bready`` and ``s_axil_rready`` drive the load
 enables of their output registers directly, because a ready seen a cycle late
 would lose or repeat a transfer. Every output is driven by a register beside
-its pin. The sign-off skew at the port registers was 39.4 ps against a limit of
-62.5 ps in the base outline (runs 20, 25 and 26) and 27.0 ps in the short
-outline (run 26). The specification's own window of 30 ps around the clock's
-mean is
-missed by nine control registers of the output cone in the base outline, up
-to +39.5 ps at the slow corner and +33.7 ps at the fast corner (runs 20, 25
-and 26), and by one register at the fast corner in the short outline
-(``u_stream_input.beat_high_plus[12]``, +30.3 ps; run 26).
+its pin. The sign-off skew at the port registers was 31.3 ps against a limit of
+62.5 ps in the base outline and 33.1 ps in the short outline (run 30). The
+specification's own window of 30 ps around the clock's mean is missed at the
+slow corner by one scan-input register in the base outline (+31.4 ps) and by
+seven control registers of the output cone and ``u_stream_input.beat_taken``
+in the short outline (-30.1 to -33.0 ps), and met at the fast corner in both
+(run 30).
 
 3. Clocks
 =========
@@ -128,17 +127,18 @@ block's insertion delay below.
    ===========================  ================  ================  ===========================
    Period in mode func          1.25 ns           2.5 ns            constraints
    Period in mode shift         10 ns             10 ns             constraints
-   Insertion, SS, base          368.5 ps          333.7 ps          run 26, extracted
-   Insertion, FF, base          213.4 ps          221.3 ps          run 26, extracted
-   Insertion, SS, short         379.7 ps          361.2 ps          run 26, extracted
-   Insertion, FF, short         219.1 ps          238.3 ps          run 26, extracted
+   Insertion, SS, base          391.2 ps          357.0 ps          run 30, extracted
+   Insertion, FF, base          227.3 ps          234.0 ps          run 30, extracted
+   Insertion, SS, short         388.0 ps          348.9 ps          run 30, extracted
+   Insertion, FF, short         223.6 ps          226.7 ps          run 30, extracted
    ===========================  ================  ================  ===========================
 
 Insertion is the mean arrival at the registers from the clock pin. The worst
-clock-pin slew at the typical corner was 50.71 ps in the base outline (runs 20,
-22, 25 and 26) and 45.64 ps in the short outline (run 26), against the specification's
-60 ps. In the base outline ``clk_cfg`` arrives 34.7 ps before ``clk_core`` at
-the slow corner and 7.9 ps after it at the fast corner (run 20). The top
+clock-pin slew at the typical corner was 49.9 ps in the base outline and
+61.9 ps in the short outline, on four registers far from their leaf (run 30),
+against the specification's 60 ps. In the base outline ``clk_cfg`` arrives
+34.2 ps before ``clk_core`` at the slow corner and 6.7 ps after it at the fast
+corner (run 30). The top
 balances its clock network against these figures of the outline it places.
 
 4. Resets
@@ -196,13 +196,13 @@ so the north 18.4 um of the block has no ``VSS`` source of its own.
 The specification's limit of 2% static IR drop per rail is the block's share
 of the chip's budget. It covers the drop from the M8 crossings to the cells,
 and the drops of the levels add, so the top must hold its own drop down to the
-M8 straps within the chip's budget less 2%. The block's drop was 1.34% on
-``VDD`` and 1.52% on ``VSS`` in the base outline (runs 20, 25 and 26) and 1.62% on
-``VDD`` and 1.31% on ``VSS`` in the short outline (runs 25 and 26; 2.11% on
-``VSS`` in run 21, before its code-length SRAM moved onto a ``VSS`` strap),
+M8 straps within the chip's budget less 2%. The block's drop was 1.35% on
+``VDD`` and 1.52% on ``VSS`` in the base outline and 1.62% on ``VDD`` and
+1.31% on ``VSS`` in the short outline (run 30; 2.11% on ``VSS`` in run 21,
+before its code-length SRAM moved onto a ``VSS`` strap),
 with 4 mW in each 64x256 macro, 2 mW in each 128x64
-macro and 0.5 mW in the 64x21 macro. Full-load power was 77.69 mW at the
-typical corner, 53.99 mW of it in the SRAMs (runs 20 and 26). The SRAM part
+macro and 0.5 mW in the 64x21 macro. Full-load power was 77.77 mW at the
+typical corner, 53.99 mW of it in the SRAMs (run 30). The SRAM part
 rests on the typical-only SRAM models and is an estimate.
 
 6. Scan
@@ -220,18 +220,21 @@ for each flop in it.
    ========================  ======================================  ================
    Figure                    Value                                   Source
    ========================  ======================================  ================
-   Chains                    16                                      run 20
-   Scan flops                15,575                                  run 20
-   Chains on clk_core        15, of 1,034 or 1,035 flops             run 20
-   Chains on clk_cfg         1, of 55 flops                          run 20
+   Chains                    16                                      run 30
+   Scan flops                15,574                                  run 30
+   Chains on clk_core        15, of 1,034 or 1,035 flops             run 30
+   Chains on clk_cfg         1, of 54 flops                          run 30
    Shift clock               both clocks at 10 ns, ``scan_en`` 1     constraints
-   Shift cycles to flush     1,099, the longest chain and 64 more    run 20
+   Shift cycles to flush     1,099, the longest chain and 64 more    run 30
    ========================  ======================================  ================
 
 After the clock tree the chains are reordered by clock leaf, which keeps each
 chain's flops and ports. The shift simulation passed through every chain on
-the routed netlist in runs 08, 10, 16, 20, 25 and 26, and in the short outline
-in runs 21, 25 and 26.
+the routed netlist in runs 08, 10, 16, 20, 25, 26 and 30, and in the short
+outline in runs 21, 25 and 26. In run 30 the short outline's chain 0 ended on
+a register that samples ``s_axis_tdata`` directly, which the scan check
+refuses as a possible synchronizer stage, so its shift simulation did not run
+there.
 
 7. Shorter outline
 ==================
@@ -260,14 +263,13 @@ boundary are listed below.
    Targets                      unchanged
    ===========================  ====================================================
 
-The short outline was routed and signed off in run 26 (release 1.0), placed
-again from the base's final netlist of the same run. Its netlist keeps the
-base's logic and
-pin order (sign-off's ``[frozen]`` check, with the scan inputs that the chain
-reorder reconnects listed as exceptions) and is proved equivalent to the
-base's synthesized netlist. Setup, hold at every corner (+2.94 ps at FF the
-worst), slew, clocks, routing, DRC, LVS and IR drop pass; run 25 had missed
-hold at SS by 0.417 ps on one scan-input path. The top's last ``VSS`` strap
+In run 30 the short outline was placed again from the base's final netlist
+of the same run. Its netlist keeps the base's logic and pin order (sign-off's
+``[frozen]`` check, with the scan inputs that the chain reorder reconnects
+listed as exceptions) and is proved equivalent to the base's synthesized
+netlist. Setup, hold at every corner (+2.71 ps at FF the worst), slew,
+routing, DRC, LVS and IR drop pass. The clock-pin slew at TT misses on four
+registers (61.9 ps against 60 ps), so the short outline is not signed off. The top's last ``VSS`` strap
 inside
 the short die lies at y = 102.6 um, and the floorplan centres the
 code-length SRAM on it: the drop on ``VSS`` went from 2.11% (run 21, SRAM
@@ -307,8 +309,8 @@ against the top.
 Each Liberty view is written in an OpenROAD session that loads its corner
 alone, since with several corners loaded the fast view would take the slow
 corner's clock-to-output and hide hold misses at the top. The block's own
-hold slack at FF is small (+3.08 ps in the base outline and +2.94 ps in the
-short outline, run 26), and a top that times
+hold slack at FF is small (+3.08 ps in the base outline and +2.71 ps in the
+short outline, run 30), and a top that times
 the block flat, with its own extraction and its own choice of the ports'
 reference registers, may read internal hold a few picoseconds worse than the
 block's sign-off did (not measured here): a top that does so should repair hold at its own level

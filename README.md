@@ -14,40 +14,54 @@ outlines: the base outline (260.28 x 130.14 um) and the short outline
 
 ![Routed short outline](runs/figures/route_short.png)
 
-The base picture shows the final database of run 29 (`ff99f6c`), the short
-one that of run 26 (release 1.0), since the short outline did not finish in
-runs 28 and 29 (`scripts/layout_picture.tcl`, as `make picture PICTURE_STAGE=6_final`
+The pictures show the final databases of run 30 (`ef4573b`)
+(`scripts/layout_picture.tcl`, as `make picture PICTURE_STAGE=6_final`
 and `make picture-short` run it), by cell class: SRAM macros (dark), flops
 (green), logic (blue), buffers (orange), clock gates (magenta) and clock
 buffers.
 
-## Release 1.1: not reached
+## State at `ef4573b` (run 30)
 
-Run 29 (record `runs/29_release.rst`) was a release run of `ff99f6c`: one
-`make signoff THREADS=12 CPUS=0-11 SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record
-SIGNOFF_OUTLINE_JOBS=2` in a clean clone with an empty `build/` folder,
-from 03:51 UTC on 2026-12-27. `ff99f6c` changes only the ECO's route
-rounds from `8f7b875`, whose release run (run 28, record
-`runs/28_release.rst`) stopped the short outline in those rounds.
+The RTL was changed after release 1.0 (see Since release 1.0): a START
+written behind a tile that outlived a cfg reset was taken, a failed tile
+could then be recorded as done without error, and `BLOCK_COUNT` counted a
+stored block cut short by a truncation. Run 30 (record
+`runs/30_release.rst`) built both outlines from `ef4573b`, which holds the
+mend and its tests, with `make signoff THREADS=12 CPUS=0-11
+SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record SIGNOFF_OUTLINE_JOBS=2` in a clean
+clone with an empty `build/` folder, on 2026-12-27. The run was first
+started at `556d351` and restarted at `ef4573b`, which changes only the
+testbench, its cases and the documents, so the stages up to placement were
+taken over by their content stamps.
 
-- Base outline: built from synthesis to GDS and signed off, reproducing run
-  28 in every figure read (of those that `--record` writes, only the wire
-  length moved, by 1 um). `SIGNOFF OPEN`: 28 checks pass and only `rtl` is
-  open, under its `tool:` row (the same 349 register next states and one
-  SRAM input as runs 17 to 28). Every own check passed, among them the port
-  window at extraction (worst +26.3 ps at SS, +23.8 ps at FF) and the
-  flow's final table against sign-off's (`make check-timing`, within
-  0.00 ps).
-- Short outline: it reproduced run 28 up to its detailed route, and its
-  ECO repeated trial B of record 29, which ran the new rounds on run 28's
-  routed short database and was clean after five rounds where run 28
-  stopped after eight. Run 29 was stopped at the hand-over inside those
-  rounds (after five checks, with trial B's lists of 9, 4, 2, 1 and 2 nets),
-  so the short outline's sign-off and own checks did not run.
+- Base outline: `SIGNOFF PASS`, 29 checks, among them `rtl`, which the
+  routed netlist had failed since run 17. Two own checks fail: the port
+  window at SS, on one scan-input register of a chain
+  (`g_slot[7].u_lane_slot.g_length[4].literal_limit[2]`, +31.4 ps against
+  30 ps; FF passes at +22.0 ps), and `make check-rtl-synth`, where sign-off's
+  `rtl` check now fails the synthesized netlist on the 349 register next
+  states and one SRAM input that it used to fail on the routed one, though
+  `equiv` proves the two netlists equal. Every other own check passed,
+  among them the flow's final table against sign-off's (within 0.00 ps),
+  and every bad input failed as it must.
+- Short outline, laid out from the base's final netlist: `SIGNOFF FAIL`,
+  28 checks pass, `rtl`, `[frozen]` and `equiv` among them, and `clocks`
+  fails: the clock-pin slew at TT reads 61.9 ps against 60 ps on four
+  registers (`pointer[0]` to `pointer[3]`) that sit 31 um from their leaf
+  buffer, which the ECO had already taken to SLVT. Two own checks fail:
+  the port window at SS, where seven registers fed by port leaves came out
+  early (worst -33.0 ps, `u_tile_control.tile_ended`; FF passes at
+  -19.9 ps), and the scan check, because chain 0 ends on a register that
+  samples `s_axis_tdata` directly. Its ECO routed clean after three checks,
+  where runs 28 and 29 had stopped there. The flow's final table equals
+  sign-off's (within 0.00 ps), and the idle power, IR sources, pins and
+  floorplan, views and cell mix pass.
 
-Release 1.0 (`7b9dfcc`) stays the latest release. The figures of the
-targets table below are run 29's for the base outline and run 26's for the
-short outline.
+Neither outline is signed off: the base gives `SIGNOFF PASS` but fails two
+own checks, and the short outline fails sign-off's clock-pin slew and two
+own checks (see Open). Release 1.0 (`7b9dfcc`) stays the latest release.
+The run took 4 h 2 min from its restart (15:48 to 19:50 UTC): the base's
+GDS at 17:34, the short outline's at 19:20.
 
 ## Release 1.0
 
@@ -97,9 +111,24 @@ Release notes:
 
 ## Since release 1.0
 
-The RTL is release 1.0's. The layout scripts differ in the following, all
-but the last in run 28 (`8f7b875`), all in run 29 (`ff99f6c`), and on the
-base outline through sign-off in both (records 27 to 29):
+RTL (`556d351`, tests in `1c03ba9`, laid out in run 30):
+
+- The core returns an acknowledge toggle for each start it takes, and a cfg
+  reset no longer clears the core's toggles. While either domain is in
+  reset, the cfg side loads the core's toggles into its own, and busy is
+  the start toggle against the last recorded completion. A tile that
+  outlives a cfg reset therefore keeps `STATUS.busy` at 1 and START refused
+  until it has been recorded, and its outcome stays put until the cfg side
+  has sampled it. A completion that falls within the cfg reset is still not
+  recorded (design review R20 and R21).
+- The first error of a tile clears a pending block count, so `BLOCK_COUNT`
+  no longer counts a stored block that a truncation cut short (R22).
+- The bench checks all three in `test=reset_cfg`, `test=errors` and
+  `test=blocks`; the new checks fail on release 1.0's RTL (record 30).
+
+Layout scripts, all but the last in run 28 (`8f7b875`), all in runs 29
+(`ff99f6c`) and 30 (`ef4573b`), and on the base outline through sign-off in
+runs 28 to 30 (records 27 to 30):
 
 - Port leaves (`flow/lib/port_leaves.tcl`): at the tree stage of both
   outlines, after the chain reorder, port registers more than 25 ps from
@@ -134,67 +163,64 @@ base outline through sign-off in both (records 27 to 29):
   so far for the detailed route alone. Markers on M1, M2 and their cuts,
   where an obstruction can cover pin access, route both nets again as
   before. Trial B on run 28's short ECO: 10, 4, 2, 1, 1 and 0 markers; run
-  29's base: 1 marker, then none.
+  29's base: 1 marker, then none; run 30: 11, 3 and 0 on the base, 2, 1
+  and 0 on the short outline.
 
 ## Targets and results
 
 The table compares the specification's targets with what was measured, for
-each outline. The base outline's figures come from run 29 at `ff99f6c`
-(equal to run 28's at `8f7b875` in every figure given here), the short
-outline's from run 26 at `7b9dfcc` (release 1.0), since the short outline
-stopped in its ECO in run 28 and did not finish in run 29; the Runs column
-names base, then short.
+each outline, in run 30 at `ef4573b` (record 30). The Runs column names the
+run of each outline's figure.
 
 | Target (specification) | Base outline | Short outline | Runs |
 |---|---|---|---|
-| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +70.2 ps, TNS 0 | +70.2 ps, TNS 0 | 29, 26 |
-| 800 MHz after global routing and repair | setup +2.6 ps on the platform's wire values, hold +8.0 ps on the scaled ones | setup +10.0 ps, hold +8.0 ps | 29, 26 |
-| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +11.8 ps at SS in `func` (-1.0 before the ECO); hold +5.87 ps at SS, +9.40 ps at TT, +3.16 ps at FF; passes | setup +14.9 ps at SS in `func` (-0.7 before the ECO); hold +13.96 ps at SS, +10.8 ps at TT, +2.94 ps at FF; passes | 29, 26 |
-| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 29, 26 |
-| About 50,000 placed cells (an estimate), at most 100,000 | 76,187 placed; 72,091 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03) | 75,391 placed, from the base's netlist | 29, 26 |
-| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 29, 26 |
-| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,272.6 um2 of cells, 46.1% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,194.4 um2 of cells | 29, 26 |
-| Short outline: 7% of the height off the north edge | | 260.28 x 120.96 um; north pins moved down in order (9.180 um), the others in place | 26 |
-| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 29, 26 |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 29, 26 |
-| SLVT share at most 32% | 3.9% | 4.0% | 29, 26 |
-| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after two checks | 0 violations after 6 passes, no overflow; ECO routes clean after two checks (run 28: still two markers after eight checks; the rounds of `ff99f6c` routed that ECO clean in six checks, trial B of record 29) | 29, 26 |
-| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.34% on VDD, 1.52% on VSS | 1.62% on VDD, 1.31% on VSS | 29, 26 |
-| Idle power at most 15% of full-load standard-cell power | 9.2%: 2.179 mW of 23.725 mW in the standard cells (77.72 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.8%: 2.070 mW in the standard cells (77.46 mW in all at full load) | 29, 26 |
-| Clock-pin slew at most 60 ps at TT; port skew | 51.05 ps; sign-off port skew 26.2 ps at SS against 62.5 ps; mean insertion 367.8 ps (`clk_core`) and 335.1 ps (`clk_cfg`) at SS | 45.64 ps; sign-off port skew 27.0 ps at SS against 62.5 ps; mean insertion 379.7 ps (`clk_core`) and 361.2 ps (`clk_cfg`) at SS | 29, 26 |
-| Slew at most 0.32 ns at SS | worst 0.3044 ns at SS | worst 0.2982 ns at SS | 29, 26 |
-| Port registers within 30 ps of their clock's mean (own check) | passes at extraction: worst +26.3 ps at SS and +23.8 ps at FF (`s_axis`); release 1.0 missed it on 9 registers at SS and 8 at FF | misses: 1 register at FF, `u_stream_input.beat_high_plus[12]` at +30.3 ps; none at SS (run 28, routed before its ECO: passes, worst -22.9 ps at SS and +21.5 ps at FF) | 29, 26 |
-| Scan: every chain shifts without loss | 16 chains, 15,575 flops, pass | 16 chains, 15,575 flops, pass | 29, 26 |
-| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 29, 26 |
-| The short outline keeps the base's logic and pin order (`[frozen]`) | | pass, with the generated except list of reconnected scan inputs; `equiv` passes | 26 |
-| The routed netlist matches the RTL (signoff `rtl`) | open (`tool:`): outputs, clocks and resets match; 349 register next states and 1 SRAM input differ; `make check-rtl-synth` passes | open (`tool:`), as in the base outline | 29, 26 |
-| Sign-off verdict | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | 29, 26 |
+| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +95.5 ps, TNS 0 | +63.4 ps, TNS 0 | 30, 30 |
+| 800 MHz after global routing and repair | setup +7.9 ps on the platform's wire values, hold +7.8 ps on the scaled ones | setup +6.0 ps, hold +8.0 ps | 30, 30 |
+| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +10.5 ps at SS in `func` (+10.5 before the ECO); hold +6.12 ps at SS, +7.91 ps at TT, +3.08 ps at FF; passes | setup +23.4 ps at SS in `func` (+0.7 before the ECO); hold +20.44 ps at SS, +10.66 ps at TT, +2.71 ps at FF; passes | 30, 30 |
+| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 30, 30 |
+| About 50,000 placed cells (an estimate), at most 100,000 | 76,668 placed; 72,534 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03) | 75,291 placed, from the base's netlist | 30, 30 |
+| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 30, 30 |
+| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,317.5 um2 of cells, 46.3% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,175.0 um2 of cells, 50.2% of the core less macros | 30, 30 |
+| Short outline: 7% of the height off the north edge | | 260.28 x 120.96 um; north pins moved down in order (9.180 um), the others in place | 30 |
+| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 30, 30 |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 30, 30 |
+| SLVT share at most 32% | 4.0% | 4.3% | 30, 30 |
+| Detailed routing without violations, no overflow | 0 violations after 5 passes, no overflow; ECO routes clean after three checks (11, 3 and 0 markers) | 0 violations after 6 passes, no overflow; ECO routes clean after three checks (2, 1 and 0 markers) | 30, 30 |
+| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.35% on VDD, 1.52% on VSS | 1.62% on VDD, 1.31% on VSS | 30, 30 |
+| Idle power at most 15% of full-load standard-cell power | 9.2%: 2.200 mW of 23.785 mW in the standard cells (77.77 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.6%: 1.994 mW of 23.306 mW in the standard cells (77.29 mW in all at full load) | 30, 30 |
+| Clock-pin slew at most 60 ps at TT; port skew | 49.9 ps; sign-off port skew 31.3 ps at SS against 62.5 ps; mean insertion 391.3 ps (`clk_core`) and 357.0 ps (`clk_cfg`) at SS | misses: 61.9 ps on 4 of 15,576 clock pins (`pointer[0]` to `pointer[3]`); sign-off port skew 33.1 ps at SS against 62.5 ps; mean insertion 388.1 ps (`clk_core`) and 348.9 ps (`clk_cfg`) at SS | 30, 30 |
+| Slew at most 0.32 ns at SS | worst 0.2927 ns at SS | worst 0.2960 ns at SS | 30, 30 |
+| Port registers within 30 ps of their clock's mean (own check) | misses at SS on one register, `g_slot[7].u_lane_slot.g_length[4].literal_limit[2]` (scan input of a chain) at +31.4 ps; passes at FF, worst +22.0 ps | misses at SS on 7 registers fed by port leaves, early by up to 33.0 ps (`u_tile_control.tile_ended`); passes at FF, worst -19.9 ps | 30, 30 |
+| Scan: every chain shifts without loss | 16 chains, 15,574 flops, pass | 16 chains, 15,574 flops; the own check fails: chain 0 ends on `u_stream_input.second_data[496]`, which samples `s_axis_tdata` directly | 30, 30 |
+| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 30, 30 |
+| The short outline keeps the base's logic and pin order (`[frozen]`) | | pass (no change of logic or pin order); `equiv` passes | 30 |
+| The routed netlist matches the RTL (signoff `rtl`) | passes (7 of 7); `make check-rtl-synth` fails (see Open) | passes (7 of 7) | 30, 30 |
+| Sign-off verdict | `SIGNOFF PASS`: 29 checks pass | `SIGNOFF FAIL`: 28 checks pass, `clocks` fails on the clock-pin slew | 30, 30 |
 
 
 ## Status
 
 Closed:
-- Specification, interface, design review (R1 to R19, and the reset tests item
-  by item), integration notes and the reference model with its generated
-  cases.
-- The full RTL at `SLOTS = 8`, frozen at `726c287`. The cell estimate of
-  about 50,000 is missed at 76,187 placed cells (run 28); `SLOTS = 4` would
-  come nearer, but it halves the throughput below the goal of 7.9 symbols a
-  cycle.
+- Specification, interface, design review (R1 to R22, and the reset tests
+  item by item), integration notes and the reference model with its
+  generated cases.
+- The full RTL at `SLOTS = 8`, changed after release 1.0 at `556d351` (see
+  Since release 1.0). The cell estimate of about 50,000 is missed at 76,668
+  placed cells (run 30); `SLOTS = 4` would come nearer, but it halves the
+  throughput below the goal of 7.9 symbols a cycle.
 - The bench, coverage, mutants, the four-state reset check and the reset
   tests, in CI.
-- The base outline, every sign-off check but `rtl` (runs 20, 22, 25, 26 and
-  28): setup and hold in both modes at every corner, slew, routing, DRC,
-  LVS, IR drop, clocks, power, the die-area goal, SLVT share and
-  utilization; and in runs 28 and 29 every own check, the port window among
-  them (worst +26.3 ps at SS, +23.8 ps at FF), with the flow's final table
-  equal to sign-off's.
-- The short outline, from the base's final netlist (run 26): every sign-off
-  check but `rtl`, among them hold at every corner (run 25 missed it at SS
-  by 0.417 ps), IR drop, routing, slew, the die-area goal, `[frozen]` logic
-  and pin order, `equiv`, and the pins against the base's pin file.
-- Release 1.0 (`7b9dfcc`): both outlines built and signed off in
-  one `make signoff` from a clean checkout (run 26).
+- The base outline (run 30): `SIGNOFF PASS`, every check of the sign-off
+  command, `rtl` among them; setup and hold in both modes at every corner,
+  slew, routing, DRC, LVS, IR drop, clocks, power, the die-area goal, SLVT
+  share and utilization; and every own check but the two under Open, with
+  the flow's final table equal to sign-off's.
+- The short outline, from the base's final netlist (run 30): every sign-off
+  check but `clocks`, among them `rtl`, `[frozen]` logic and pin order,
+  `equiv`, hold at every corner, IR drop, routing, slew and the die-area
+  goal; its ECO routed clean after three checks.
+- Release 1.0 (`7b9dfcc`): both outlines built and signed off in one `make
+  signoff` from a clean checkout (run 26).
 - Hand-off views of both outlines, each Liberty model from a session of one
   corner, with their read-back check, seen to fail on four damaged copies.
 - The own checks, each seen to fail on a bad input: scan shift, clock
@@ -204,61 +230,67 @@ Closed:
   check's marker reader (`make check-eco-markers-bad`, in `make test`).
 
 Open:
-- Neither outline gives `SIGNOFF PASS`: sign-off's `rtl` check on the routed
-  netlist of either outline finds 349 register next states and one SRAM
-  input different (runs 19 to 26, and the base in runs 28 and 29). The verdict
-  changes with the scan inputs' connections alone (run 17, see Tools), so
-  the row stands as `tool:` in `signoff/pending`, and `make check-rtl-synth` (pass) with `equiv` (pass)
-  stands in. It was tried again under signoff 1.6d in records 17 and 24 and
-  in runs 25, 26, 28 and 29 (the last two on the base only), with the same
-  items.
-- Release 1.1: run 28 signed off the base outline of `8f7b875` but stopped
-  the short outline in its ECO, whose route checks still found two
-  corner-spacing markers after eight rounds: a held net is a special net to
-  the router, which does not mark corner spacing against it, so each round
-  moved the marker to another neighbour of two long nets. `ff99f6c` routes
-  only the net of a marker that the last round routed, under an obstruction
-  over the marker (M3 and above); on run 28's routed short database this
-  cleared in five rounds (trial B, record 29). Run 29, the release run of
-  `ff99f6c`, signed off the base outline again with every own check
-  passing, but was stopped at the hand-over inside the short outline's ECO
-  route rounds, which were repeating trial B's. A release run of both
-  outlines, about 4.5 h, is still to come; the short outline's ECO stop
-  stands as row `short_eco_route` in `signoff/pending` until one passes.
-- The ECO's guards are judged on two ECOs, run 28's short one (trial B) and
-  run 29's base one. An obstruction on M3 or above could still cover a via
-  of pin access, though none did there; markers on M2 route both nets again
-  and can come back when one of them is later routed alone (trial B,
-  check 5).
-- The own port-window check on the short outline: release 1.0 missed it on
-  one register at FF (`u_stream_input.beat_high_plus[12]`, +30.3 ps). In
-  run 28 it passed on the routed database before the ECO (worst -22.9 ps
-  at SS, +21.5 ps at FF), but no final short database was checked. The
-  base outline passed it in run 28. The early ungated register
-  `u_stream_input.beat_taken` came into the window on the base only through
-  the ungated branch's shift of about 13 ps, which the leaves' wires cause
-  (record 27, trial C: -30.9 ps without that shift). The row stays in
-  `signoff/pending` until a release run passes it on both outlines.
-- The port leaves' cost on the base: setup at SS +11.8 ps against release
-  1.0's +17.6 ps, and 67 cells to SLVT in the ECO against 16, from the
-  leaves' wires on the ungated branch's first net. A leaf with one buffer
-  at its feed and one beside its registers, which could keep both, is not
-  written.
+- The port window (row `clock_port_window` in `signoff/pending`). In run 30
+  the base misses it at SS on one scan-input register of a chain on a fine
+  clock gate of slot 7 (`g_length[4].literal_limit[2]`, +31.4 ps). The tree
+  stage found it and `g_length[11].distance_limit[9]` at +43 to +45 ps on
+  the estimate, and their port leaves could only be fed from the gate's
+  output net, which brought them to +37.2 and +34.8 ps (record 30). A chain
+  that starts on a register of an early branch, chosen when the chains are
+  reordered after the tree, would avoid this; it is not written.
+  The short outline misses it at SS the other way: the tree stage gave 7
+  port leaves for 9 late registers (worst +70.0 to +24.8 ps on the
+  estimate), and seven of their registers came out early once extracted,
+  -30.1 to -33.0 ps (`done_toggle`, `tile_ended`, `tile_failed`,
+  `beat_taken` and three `m_sym` registers); FF passes (worst -19.9 ps). The
+  leaf fed from the root net of `clk_core` was predicted at +13.2 ps. The
+  estimate of a leaf's arrival needs checking against extraction before the
+  leaves can close the window on both outlines.
+- `make check-rtl-synth` fails in run 30 (row `rtl_synth`, `tool:`):
+  sign-off's `rtl` check finds 349 register next states and one SRAM input
+  of the synthesized netlist different from the RTL, the items that it
+  found on the routed netlists of runs 17 to 29, while it passes the routed
+  netlist of run 30 and `equiv` proves the two netlists equal (15,587 of
+  15,587 register next states). The check's verdict follows the netlist's
+  structure, not its function (see Tools).
+- The short outline fails sign-off's clock-pin slew (row
+  `gdeflate_frontend_short:clocks:slew/*`): 61.9 ps at TT against 60 ps on
+  `pointer[0]` to `pointer[3]`, four registers of a 21-register leaf that
+  sit 31 um west of it. The ECO took that leaf to SLVT, since they read
+  69.9 ps at SS, over its 65 ps; that was not enough, because the wire sets
+  their slew. A buffer of their own at their centre, in the ECO, is the
+  planned fix. It would clock them about 10 ps later: the paths from the
+  pointer registers hold the outline's worst setup slack at SS (+23.4 ps,
+  from `pointer[4]`), and hold into `pointer[0]` to `pointer[3]` at FF is
+  at least +10.95 ps, which leaves room. It is not written.
+- The short outline's scan check fails (row `short_scan_chain_tail`): after
+  the chains are reordered by clock leaf, chain 0 ends on
+  `u_stream_input.second_data[496]`, whose data comes straight from the
+  `s_axis_tdata` pin. The check takes any register that samples a pin as
+  the first stage of a synchronizer. The reorder should not end a chain on
+  such a register.
+- The ECO's guards are judged on four ECOs: run 28's short one (trial B),
+  the base's of runs 29 and 30 and the short outline's of run 30. An obstruction on M3 or above could
+  still cover a via of pin access, though none did there; markers on M2
+  route both nets again and can come back when one of them is later routed
+  alone (trial B, check 5).
 - The ECO's estimate of a second or third delay cell is not exercised: every
-  endpoint of run 28 took one cell.
+  endpoint of runs 28 to 30 took one cell.
 - Slew misses that the estimate at global routing does not see are still
-  left to the ECO stage. The estimate at global routing reads pins over 240 ps
-  up to 1.244 times short of extraction, and lower pins up to 1.45 times
-  (base, run 28 and trial B, `scripts/slew_error.tcl`); the short outline's
-  estimate read up to 1.110 times over 240 ps in run 28. Run 28's ECOs found
-  no pin over 316 ps on either outline and added no slew buffer; a 21%
-  margin (record 27, trial C) still left 32 pins of a 109-pin net for the
-  ECO, so the margin stays at 10%.
+  left to the ECO stage: run 30's base ECO added 3 slew buffers (nets of 54
+  and 31 pins and a 153 um scan wire), where run 28's added none. The
+  estimate at global routing read pins over 240 ps up to 1.244 times short
+  of extraction in run 28 (`scripts/slew_error.tcl`); a 21% margin (record
+  27, trial C) still left 32 pins of a 109-pin net for the ECO, so the
+  margin stays at 10%.
 - `make signoff-short` runs its own checks in sub-makes, which do not inherit
   `-o`: restarted over an older base database, as in run 21, they begin to
   rebuild the base, so those checks were run one by one there.
 - The reset tests repeat their after-reset checks in a dozen short runs, and
   register contents are random only at power-up (see the design review).
+- `BLOCK_COUNT` test: the 289-byte stored block of the errors case is
+  counted right by release 1.0's RTL too; only the 280-byte one shows the
+  old fault (record 30).
 
 
 ## Documents
@@ -278,15 +310,18 @@ The project needs these installed tools: `signoff` (the sign-off command; only
 KLayout, Verilator, Icarus Verilog, Tcl 8.6 with tcllib, Python 3 with NumPy,
 and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
-Sign-off's `rtl` check gives the routed netlist of either outline a verdict
-that changes with the scan inputs' connections alone, which `scan_en` at 0
-holds out of the function (run 17): it passes up to the floorplan and fails
-once the chains are stitched, and on a 20,607-cell part of the design it
-failed with every scan input tied to its own flop and passed with one moved.
-The row stands open in `signoff/pending` with a reason that starts with
-`tool:`. In its place, `make check-rtl-synth` runs the same check on the
-synthesized netlist, linked unplaced, and `equiv` carries that netlist to the
-routed one; `make check-rtl-synth-bad` changes one gate and must fail.
+Sign-off's `rtl` check gives netlists of the same function different
+verdicts. Up to run 29 it failed the routed netlist of either outline on
+349 register next states and one SRAM input, and passed the synthesized
+one; on a 20,607-cell part of the design it failed with every scan input
+tied to its own flop and passed with one moved (run 17). In run 30 it passed
+the base's routed netlist and failed the synthesized one on the same items,
+naming five registers of the RTL without a partner
+(`header_error_code[2:0]`, `step_fault_code[2]`, `literal_total[8]`),
+while `equiv` proves the two netlists equal. `make check-rtl-synth` runs the
+check on the synthesized netlist, linked unplaced, and `make
+check-rtl-synth-bad` changes one gate and must fail; the failing own check
+stands open in `signoff/pending` with a reason that starts with `tool:`.
 
 ## Building
 
@@ -298,7 +333,7 @@ routed one; `make check-rtl-synth-bad` changes one gate and must fail.
 | `make place THREADS=8` | Synthesis, floorplan with scan, placement and timing repair of the base outline |
 | `make tree cts route eco finish gds` | Clock tree, repair, routing with repair at global routing, the ECO on the routed database (threshold swaps, then hold delay cells routed in incrementally), fill, GDS |
 | `make short-cts short-gds` | The short outline from the base's final netlist: floorplan at 260.28 x 120.96 um, placement, tree, routing, ECO and GDS |
-| `make signoff` | Builds both outlines to GDS from a clean checkout and signs them off, one after the other: `signoff run` in full, the idle window's power, the views and the own checks with their bad inputs. `SIGNOFF_OUTLINES=base` leaves the short outline out; `SIGNOFF_OUTLINE_JOBS=2` lays the short outline out during the base's sign-off and own checks (run 22: the short's router peaked at 32.0 GB beside them on the 47 GB machine; in run 19 a third job beside them got it killed); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. Outside CI: at twelve threads the base took 1 h 40 to 2 h 4 min to GDS and 20 min of `signoff run`, the short outline's layout about 2 h (runs 19 to 28; run 26: 1 h 53 min to the base's GDS, 2 h 4 min for the short layout, 4 h 28 min for the whole `make signoff`; run 28: 1 h 55 min to the base's GDS, the short layout stopped in its ECO after 2 h 37 min), with up to 32.4 GB in detailed routing |
+| `make signoff` | Builds both outlines to GDS from a clean checkout and signs them off, one after the other: `signoff run` in full, the idle window's power, the views and the own checks with their bad inputs. `SIGNOFF_OUTLINES=base` leaves the short outline out; `SIGNOFF_OUTLINE_JOBS=2` lays the short outline out during the base's sign-off and own checks (run 22: the short's router peaked at 32.0 GB beside them on the 47 GB machine; in run 19 a third job beside them got it killed); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. Outside CI: at twelve threads the base took 1 h 40 to 2 h 4 min to GDS and 20 min of `signoff run`, the short outline's layout about 2 h (runs 19 to 28; run 26: 1 h 53 min to the base's GDS, 2 h 4 min for the short layout, 4 h 28 min for the whole `make signoff`; run 28: 1 h 55 min to the base's GDS, the short layout stopped in its ECO after 2 h 37 min; run 30: 1 h 46 min from placement to the base's GDS, 1 h 46 min for the short layout, 4 h 2 min in all from its restart after placement), with up to 32.5 GB in detailed routing |
 | `make signoff-short` | The short outline's sign-off (`signoff/gdeflate_frontend_short.toml`, with its `[frozen]` table against the base's final netlist) and own checks |
 | `make views OUTLINE=base\|short` | Hand-off views of an outline's final database in `build/flow/OUTLINE/views/`: GDS, netlist, SPEF at each corner, the SDC of modes `func` and `shift`, the abstract LEF, Liberty models at SS, TT and FF (a session each), and the pin file; `make views-short` calls it for the short outline |
 | `make check-views check-views-bad` | Reads the views back and compares their pins and arcs; the bad target damages copies (a LEF pin, a fast-corner arc, a typical arc without its related pin, a fast model with slow delays) and passes only if the check fails on each; `make check-views-short` does both for the short outline |
