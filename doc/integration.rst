@@ -107,7 +107,7 @@ its pin. The sign-off skew at the port registers was 31.3 ps against a limit of
 62.5 ps in the base outline and 33.1 ps in the short outline (run 30). The
 specification's own window of 30 ps around the clock's mean is missed at the
 slow corner by one scan-input register in the base outline (+31.4 ps) and by
-seven control registers of the output cone and ``u_stream_input.beat_taken``
+six control registers of the output cone and ``u_stream_input.beat_taken``
 in the short outline (-30.1 to -33.0 ps), and met at the fast corner in both
 (run 30).
 
@@ -269,11 +269,10 @@ of the same run. Its netlist keeps the base's logic and pin order (sign-off's
 listed as exceptions) and is proved equivalent to the base's synthesized
 netlist. Setup, hold at every corner (+2.71 ps at FF the worst), slew,
 routing, DRC, LVS and IR drop pass. The clock-pin slew at TT misses on four
-registers (61.9 ps against 60 ps), so the short outline is not signed off. The top's last ``VSS`` strap
-inside
-the short die lies at y = 102.6 um, and the floorplan centres the
-code-length SRAM on it: the drop on ``VSS`` went from 2.11% (run 21, SRAM
-near the north edge) to 1.31% (runs 25 and 26).
+registers (61.9 ps against 60 ps), so the short outline is not signed off.
+The top's last ``VSS`` strap inside the short die lies at y = 102.6 um, and
+the floorplan centres the code-length SRAM on it: the drop on ``VSS`` went
+from 2.11% (run 21, SRAM near the north edge) to 1.31% (runs 25, 26 and 30).
 
 8. Views
 ========

@@ -140,4 +140,5 @@ under the run's number.
    30   ef4573b      short    6_final   +23.4      0         +2.7      0      0         ECO: 18 SLVT, 6 delay cells, 3 checks
    30   ef4573b      short    signoff   +23.4      0         +2.7      0      0         SIGNOFF FAIL: clock slew 61.9 ps on 4 pins
    30   ef4573b      base     3_global  .          .         .         .      .         CI passed, 19 min on 3 cores beside run 30
+   30   49e7a32      base     3_global  .          .         .         .      .         CI passed, 17 min on 12 cores
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

@@ -178,7 +178,7 @@ run of each outline's figure.
 | 800 MHz after global routing and repair | setup +7.9 ps on the platform's wire values, hold +7.8 ps on the scaled ones | setup +6.0 ps, hold +8.0 ps | 30, 30 |
 | 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +10.5 ps at SS in `func` (+10.5 before the ECO); hold +6.12 ps at SS, +7.91 ps at TT, +3.08 ps at FF; passes | setup +23.4 ps at SS in `func` (+0.7 before the ECO); hold +20.44 ps at SS, +10.66 ps at TT, +2.71 ps at FF; passes | 30, 30 |
 | Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 30, 30 |
-| About 50,000 placed cells (an estimate), at most 100,000 | 76,668 placed; 72,534 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03) | 75,291 placed, from the base's netlist | 30, 30 |
+| About 50,000 placed cells (an estimate), at most 100,000 | 76,668 placed; 72,534 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03, `726c287`) | 75,291 placed, from the base's netlist | 30, 30 |
 | 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 30, 30 |
 | Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,317.5 um2 of cells, 46.3% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,175.0 um2 of cells, 50.2% of the core less macros | 30, 30 |
 | Short outline: 7% of the height off the north edge | | 260.28 x 120.96 um; north pins moved down in order (9.180 um), the others in place | 30 |
@@ -315,7 +315,8 @@ verdicts. Up to run 29 it failed the routed netlist of either outline on
 349 register next states and one SRAM input, and passed the synthesized
 one; on a 20,607-cell part of the design it failed with every scan input
 tied to its own flop and passed with one moved (run 17). In run 30 it passed
-the base's routed netlist and failed the synthesized one on the same items,
+the routed netlists of both outlines and failed the synthesized one on the
+same items,
 naming five registers of the RTL without a partner
 (`header_error_code[2:0]`, `step_fault_code[2]`, `literal_total[8]`),
 while `equiv` proves the two netlists equal. `make check-rtl-synth` runs the
