@@ -97,7 +97,7 @@ $(SHORT_OUT)/5_route.odb: $(SHORT_OUT)/5_route.stamp
 	$(call RUN_SHORT,5_route) flow/lib/route.tcl
 
 $(SHORT_OUT)/5_eco.stamp: $(SHORT_OUT)/5_route.odb FORCE
-	$(call stamp,$@,$(SHORT_OUT)/5_route.odb $(OPEN_SCRIPTS) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/flavour.tcl flow/lib/corner_timing.tcl \
+	$(call stamp,$@,$(SHORT_OUT)/5_route.odb $(OPEN_SCRIPTS) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/flavour.tcl flow/lib/corner_timing.tcl flow/lib/clock_buffer.tcl \
 	    flow/lib/eco_route.tcl flow/lib/eco_round.tcl)
 
 $(SHORT_OUT)/5_eco.odb: $(SHORT_OUT)/5_eco.stamp

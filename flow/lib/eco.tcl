@@ -21,6 +21,7 @@ open_extracted 5_route $out_dir/5_route.spef
 report_stage 5_extracted
 
 source flow/lib/flavour.tcl
+source flow/lib/clock_buffer.tcl
 
 # =============================================================================
 # Clock leaves
@@ -51,6 +52,49 @@ foreach pin [get_pins -hierarchical */CLK] {
     set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
 }
 puts "eco: worst register clock-pin slew [format %.1f $worst] ps at the slow corner"
+
+# A swap speeds the leaf but cannot shorten its wire. Registers still over
+# eco_clock_slew sit too far along it: four of the short outline, 31 um from
+# a leaf of 21 registers that the tree stage's estimate read at 46.5 ps, were
+# 69.9 ps at the slow corner after the swap and 61.9 ps at TT in sign-off,
+# against the specification's 60 ps (run 30). Those of each leaf share a new
+# buffer of the leaf's master at their centre, fed from the leaf's own input
+# net, so that they stay one stage below it. It is placed and routed in with
+# the other new cells below.
+set far_clock [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} continue
+    if {[get_property $pin slew_max_rise] <= $eco_clock_slew} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq "" || ![string match BUF* [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]]} {
+        error "eco: [get_full_name $pin] reads [format %.1f [get_property $pin slew_max_rise]] ps and no buffer drives it"
+    }
+    dict lappend far_clock [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+}
+dict for {leaf pins} $far_clock {
+    puts "eco: [llength $pins] registers of $leaf over $eco_clock_slew ps after the swap"
+}
+
+proc far_clock_buffer {leaf pins index} {
+    set leaf_inst [sta::sta_to_db_inst [get_cells $leaf]]
+    set sum_x 0
+    set sum_y 0
+    set iterms [lmap pin $pins { sta::sta_to_db_pin [get_pins $pin] }]
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    lassign [clock_buffer [$leaf_inst getMaster] eco_clock_$index $x $y [[$leaf_inst findITerm A] getNet]] buffer output
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    puts [format "eco: clock buffer eco_clock_%d for %d registers of %s at (%.1f, %.1f) um" $index [llength $iterms] $leaf \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 
 # =============================================================================
 # Setup
@@ -273,9 +317,14 @@ proc add_delay_cells {name need setup} {
 set slewed [slew_pins $eco_slew_limit]
 puts "eco: [dict size $signoff_misses] hold endpoints in sign-off's sessions, [llength $slewed] pins over $eco_slew_limit ps of slew"
 set added 0
-if {[dict size $signoff_misses] || [llength $slewed]} {
+if {[dict size $signoff_misses] || [llength $slewed] || [dict size $far_clock]} {
     source flow/lib/eco_route.tcl
     eco_route_begin
+    set index 0
+    dict for {leaf pins} $far_clock {
+        far_clock_buffer $leaf $pins [incr index]
+        incr added
+    }
     estimate_parasitics -placement
     set handle [open $out_dir/reports/5_eco_hold_cells.rpt w]
     puts $handle "# endpoint, worst hold of sign-off's sessions (ps), rise needed, cells, rise on the placement estimate (ps)"

@@ -186,6 +186,15 @@ proc ::port_leaves::leaf_stage {leaf clock} {
 
 # One pass: a leaf for each group of registers beyond aim. Returns the new
 # leaves as {leaf {iterm old_net ...}}.
+#
+# A new leaf drives only its few registers, close by, so its stage is shorter
+# than that of the leaf that they leave: predicted with the old leaf's stage,
+# four late registers of the short outline moved onto a leaf fed from the
+# clk_core root net read +13.2 ps, and -24.8 ps on the same estimate once
+# placed (run 30), so the feed was chosen on a stage 38 ps too long. Each new
+# leaf is therefore first placed on the net above its old leaf, the estimate
+# is run once for all of them, and each feed is then chosen on the new leaf's
+# own stage. A leaf for which no feed comes nearer the mean is taken out.
 proc ::port_leaves::pass {registers found means aim reach index_name} {
     upvar 1 $index_name index
     set block [ord::get_db_block]
@@ -199,75 +208,31 @@ proc ::port_leaves::pass {registers found means aim reach index_name} {
         dict lappend groups [list [[$inst findITerm CLK] getNet] $side $clock] $inst
     }
 
+    # Each group onto a leaf of its own at its centre, fed from above its old leaf
     set made [dict create]
-    set domains [dict create]
+    set placed {}
     dict for {key members} $groups {
         lassign $key net side clock
-        set clock_means [dict get $means $clock]
-        lassign [domain_of [lindex $members 0]] root levels gate
-        if {![dict exists $domains $root]} { dict set domains $root [domain_nets $root] }
-
         set leaf [driver_inst $net]
-        set stage ""
-        if {$leaf ne "" && [is_buffer $leaf]} { set stage [leaf_stage $leaf $clock] }
-        if {$stage eq ""} {
-            say [format "  %d %s registers on %s: no leaf buffer to take the stage from" [llength $members] $side [$net getName]]
+        if {$leaf eq "" || ![is_buffer $leaf]} {
+            say [format "  %d %s registers on %s: no leaf buffer to copy" [llength $members] $side [$net getName]]
             continue
         }
-        set master [$leaf getMaster]
-
         set sum_x 0
         set sum_y 0
+        set now 0.0
         foreach inst $members {
             lassign [centre $inst] x y
             incr sum_x $x
             incr sum_y $y
+            set now [expr {max($now, [worst [dict get $found $inst]])}]
         }
         set cx [expr {$sum_x / [llength $members]}]
         set cy [expr {$sum_y / [llength $members]}]
 
-        # The group's present worst, and the best feed within reach
-        set now 0.0
-        foreach inst $members { set now [expr {max($now, [worst [dict get $found $inst]])}] }
-        set best ""
-        set best_cost $now
-        dict for {feed loads} [dict get $domains $root] {
-            # A new leaf is fed from the tree, never from another new leaf
-            if {$feed eq $net} continue
-            set feed_driver [driver_inst $feed]
-            if {$feed_driver ne "" && [string match clock_port_leaf_* [$feed_driver getName]]} continue
-            set nearest ""
-            set nearest_distance 0
-            foreach load $loads {
-                lassign $load iterm x y
-                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-                if {$nearest eq "" || $distance < $nearest_distance} {
-                    set nearest $iterm
-                    set nearest_distance $distance
-                }
-            }
-            if {$nearest eq "" || $nearest_distance > $reach} continue
-            set times [pin_arrival [pin_of [$nearest getInst] [[$nearest getMTerm] getName]] $clock]
-            if {$times eq ""} continue
-            set cost 0.0
-            foreach corner {slow fast} {
-                set predicted [expr {[dict get $times $corner] + [dict get $stage $corner]}]
-                set cost [expr {max($cost, 1e12 * abs($predicted - [dict get $clock_means $corner]))}]
-            }
-            if {$cost < $best_cost - 2.0} {
-                set best $feed
-                set best_cost $cost
-            }
-        }
-        if {$best eq ""} {
-            say [format "  %d %s registers on %s: no feed within reach brings them nearer than %.1f ps" \
-                     [llength $members] $side [$net getName] $now]
-            continue
-        }
-
         set name "clock_port_leaf_$index"
         incr index
-        lassign [clock_buffer $master $name $cx $cy $best] buffer output
+        lassign [clock_buffer [$leaf getMaster] $name $cx $cy [[$leaf findITerm A] getNet]] buffer output
         set moved {}
         foreach inst $members {
             set iterm [$inst findITerm CLK]
@@ -276,8 +241,78 @@ proc ::port_leaves::pass {registers found means aim reach index_name} {
             $iterm connect $output
         }
         dict set made $buffer $moved
-        say [format "  %s: %d %s registers from %s, fed from %s, %.1f ps predicted (%.1f ps before)" \
-                 $name [llength $members] $side [$net getName] [$best getName] $best_cost $now]
+        lappend placed [list $buffer $net $side $clock $members $cx $cy $now]
+    }
+    if {![llength $placed]} { return $made }
+
+    # The arrivals are read off the timing graph, which measure brings up to
+    # date, with the means that the new leaves leave
+    estimate_parasitics -placement
+    foreach clock [dict keys $means] {
+        lassign [::clock_arrival::measure $clock] name pins clock_means
+        dict set means $clock $clock_means
+    }
+
+    # The stage of each new leaf, then its feed: the net of the registers'
+    # gating domain within reach whose arrival plus that stage comes nearest
+    # the clock's mean at both corners
+    set domains [dict create]
+    set feeds [dict create]
+    foreach entry $placed {
+        lassign $entry buffer net side clock members cx cy now
+        set stage [leaf_stage $buffer $clock]
+        set best ""
+        set best_cost $now
+        if {$stage ne ""} {
+            set clock_means [dict get $means $clock]
+            lassign [domain_of [lindex $members 0]] root levels gate
+            if {![dict exists $domains $root]} { dict set domains $root [domain_nets $root] }
+            dict for {feed loads} [dict get $domains $root] {
+                # A new leaf is fed from the tree, never from another new leaf
+                if {$feed eq $net} continue
+                set feed_driver [driver_inst $feed]
+                if {$feed_driver ne "" && [string match clock_port_leaf_* [$feed_driver getName]]} continue
+                set nearest ""
+                set nearest_distance 0
+                foreach load $loads {
+                    lassign $load iterm x y
+                    if {[$iterm getInst] eq $buffer} continue
+                    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                    if {$nearest eq "" || $distance < $nearest_distance} {
+                        set nearest $iterm
+                        set nearest_distance $distance
+                    }
+                }
+                if {$nearest eq "" || $nearest_distance > $reach} continue
+                set times [pin_arrival [pin_of [$nearest getInst] [[$nearest getMTerm] getName]] $clock]
+                if {$times eq ""} continue
+                set cost 0.0
+                foreach corner {slow fast} {
+                    set predicted [expr {[dict get $times $corner] + [dict get $stage $corner]}]
+                    set cost [expr {max($cost, 1e12 * abs($predicted - [dict get $clock_means $corner]))}]
+                }
+                if {$cost < $best_cost - 2.0} {
+                    set best $feed
+                    set best_cost $cost
+                }
+            }
+        }
+        if {$best eq ""} {
+            say [format "  %d %s registers on %s: no feed within reach brings them nearer than %.1f ps" \
+                     [llength $members] $side [$net getName] $now]
+            undo [dict create $buffer [dict get $made $buffer]]
+            dict unset made $buffer
+            continue
+        }
+        dict set feeds $buffer $best
+        say [format "  %s: %d %s registers from %s, fed from %s, stage %.1f/%.1f ps, %.1f ps predicted (%.1f ps before)" \
+                 [$buffer getName] [llength $members] $side [$net getName] [$best getName] \
+                 [expr {1e12 * [dict get $stage slow]}] [expr {1e12 * [dict get $stage fast]}] $best_cost $now]
+    }
+    dict for {buffer feed} $feeds {
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $feed
     }
     return $made
 }

@@ -130,6 +130,31 @@ proc driving_flop {net} {
     return ""
 }
 
+# A flop that samples an input port or a flop of a domain other than source,
+# through buffers and inverters: the first stage of a synchronizer, as the
+# scan check reads it. No chain may end on one.
+proc samples_outside {inst source} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return 1 }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return 0 }
+        set from [$driver getInst]
+        set master [[$from getMaster] getName]
+        if {[string match SDFH* $master] || [string match DFF* $master]} {
+            return [expr {[clock_source [$from findITerm CLK]] ne $source}]
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
+        set net [[$from findITerm A] getNet]
+    }
+    return 0
+}
+
 proc instance_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -413,19 +438,67 @@ proc early_clock_arrival {inst} {
     return [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
 }
 
+# Whether one list of numbers sorts ahead of another, element by element
+proc key_less {a b} {
+    foreach x $a y $b {
+        if {$x < $y} { return 1 }
+        if {$x > $y} { return 0 }
+    }
+    return 0
+}
+
+# Offsets in ps of flops from their clock's mean arrival at the slow and the
+# fast corner, as the port window measures them: {inst {slow fast}}
+proc clock_offsets {flops} {
+    set found [dict create]
+    foreach clock {clk_core clk_cfg} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        foreach inst $flops {
+            set pin [get_pins "[$inst getName]/CLK"]
+            if {![dict exists $pins $pin]} continue
+            set times [dict get $pins $pin]
+            dict set found $inst [lmap corner {slow fast} {
+                expr {1e12 * ([dict get $times $corner] - [dict get $means $corner])}
+            }]
+        }
+    }
+    return $found
+}
+
 # After the tree, each chain keeps its flops and its ports but is reordered
 # leaf by leaf. A link between two flops of one leaf holds by itself; a link
 # between leaves loses the skew when the next leaf is clocked later. Leaves
 # are taken greedily by distance in um plus weight times the lateness in ps
 # at the fast corner beyond tolerance, and each leaf's flops by nearest
 # neighbour.
-proc reorder_scan_chains {in_bus out_bus weight tolerance report_file} {
+#
+# The end flops are port registers of scan_in and scan_out, and the port
+# leaves (port_leaves.tcl, sourced ahead of this) can move a register's clock
+# only within its gating domain. Behind a fine clock gate that domain is the
+# gate's own small tree, which cannot bring a late register earlier. Ends
+# chosen on the fast corner alone put the scan outputs of chains 14 and 15
+# of the base on fine-gated leaves of slot 7 at +43 and +45 ps at the slow
+# corner (+26 at the fast one) on the estimate, and one of them,
+# g_length[4].literal_limit[2], was +31.4 ps out at the slow corner after
+# routing (run 30). So each end takes the leaf nearest the clock's mean at
+# the worse of the two corners among those within end_reach of its port's
+# side of the chain, leaving out leaves behind a fine gate further than aim
+# from the mean; where every leaf within reach is such a one, the nearest
+# leaf of the chain that is not. On run 30's placement this gave the two
+# chains ends of slot 7 at +17.4 and +15.5 ps.
+#
+# The last flop must not sample a port or another domain, the first stage of
+# a synchronizer as the scan check reads it: run 30 ended chain 0 of the
+# short outline on u_stream_input.second_data[496], which samples
+# s_axis_tdata. Such a flop at the end trades places with the last flop
+# before it that may end the chain.
+proc reorder_scan_chains {in_bus out_bus weight tolerance aim report_file} {
     set end_reach 40.0
-    set domain_means [dict create]
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set handle [open $report_file w]
-    puts $handle [format "%-6s %8s %7s %12s %12s" chain flops leaves "later links" "worst ps"]
+    puts $handle [format "%-6s %8s %7s %12s %12s  %-12s %-12s %s" chain flops leaves "later links" "worst ps" \
+        "head ps" "tail ps" "tail flop"]
 
     for {set index 0} {[$block findBTerm "$in_bus\[$index\]"] ne "NULL"} {incr index} {
         set members [chain_members "$in_bus\[$index\]"]
@@ -435,37 +508,35 @@ proc reorder_scan_chains {in_bus out_bus weight tolerance report_file} {
         set tail [chain_tail [lindex $members end] "$out_bus\[$index\]"]
         if {$tail eq ""} { error "scan: chain $index has no path to $out_bus\[$index\]" }
 
-        # Leaves with their flops, fast arrival and centre
+        # Leaves with their flops, fast arrival, centre, offset from the
+        # clock's mean at the worse corner, and branch
         set leaves [dict create]
         foreach inst $members {
             dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
         }
+        set offsets [clock_offsets $members]
         set arrival [dict create]
         set centre [dict create]
+        set offset [dict create]
+        set fine [dict create]
         dict for {leaf flops} $leaves {
             set times [lmap inst $flops {early_clock_arrival $inst}]
             dict set arrival $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
             set sum_x 0
             set sum_y 0
+            set sums {0.0 0.0}
             foreach inst $flops {
                 lassign [instance_centre $inst] x y
                 incr sum_x $x
                 incr sum_y $y
+                set sums [lmap sum $sums value [dict get $offsets $inst] {expr {$sum + $value}}]
             }
             dict set centre $leaf [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+            dict set offset $leaf [tcl::mathfunc::max {*}[lmap sum $sums {expr {abs($sum) / [llength $flops]}}]]
+            lassign [::port_leaves::domain_of [lindex $flops 0]] root levels gate
+            dict set fine $leaf [expr {[::port_leaves::branch_kind $gate] eq "fine gate"}]
         }
 
-        # The end flops are port registers: each end takes the leaf nearest
-        # the domain's mean arrival among those within end_reach of its
-        # port's side of the chain
-        if {![dict exists $domain_means $source]} {
-            set times {}
-            foreach pin [all_registers -clock $source -edge_triggered -clock_pins] {
-                lappend times [get_property $pin arrival_min_rise]
-            }
-            dict set domain_means $source [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        }
-        set mean [dict get $domain_means $source]
         set ends {}
         foreach anchor [list [lindex $members 0] [$tail getInst]] {
             lassign [instance_centre $anchor] anchor_x anchor_y
@@ -475,9 +546,10 @@ proc reorder_scan_chains {in_bus out_bus weight tolerance report_file} {
                 if {$leaf in $ends} continue
                 lassign [dict get $centre $leaf] leaf_x leaf_y
                 set distance [expr {(abs($leaf_x - $anchor_x) + abs($leaf_y - $anchor_y)) / double($dbu)}]
-                set key [list [expr {$distance > $end_reach}] [expr {$distance > $end_reach ? $distance : abs([dict get $arrival $leaf] - $mean)}]]
-                if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
-                    ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+                set outside [expr {$distance > $end_reach}]
+                set late_gate [expr {[dict get $fine $leaf] && [dict get $offset $leaf] > $aim}]
+                set key [list $late_gate $outside [expr {$outside ? $distance : [dict get $offset $leaf]}]]
+                if {$best eq "" || [key_less $key $best_key]} {
                     set best $leaf
                     set best_key $key
                 }
@@ -538,6 +610,26 @@ proc reorder_scan_chains {in_bus out_bus weight tolerance report_file} {
         }
         set ordered [follow_synchronizers $ordered $source]
 
+        # A last flop that samples a port or another domain trades places with
+        # the last one before it that may end the chain, unless that one is
+        # the second stage just behind its own first stage
+        set last [lindex $ordered end]
+        if {[samples_outside $last $source]} {
+            set swapped ""
+            for {set position [expr {[llength $ordered] - 2}]} {$position >= 0} {incr position -1} {
+                set inst [lindex $ordered $position]
+                if {[samples_outside $inst $source]} continue
+                if {$position > 0 && [driving_flop [[$inst findITerm D] getNet]] eq [lindex $ordered $position-1] &&
+                    [samples_outside [lindex $ordered $position-1] $source]} continue
+                set ordered [lreplace $ordered $position $position $last]
+                lset ordered end $inst
+                set swapped $inst
+                break
+            }
+            if {$swapped eq ""} { error "scan: every flop of chain $index samples a port or another domain" }
+            puts "scan: chain $index ends on [$swapped getName] in place of [$last getName], which samples a port or another domain"
+        }
+
         # Rewiring; the tail buffer takes the new last flop
         foreach inst $ordered {
             [$inst findITerm SI] disconnect
@@ -550,7 +642,9 @@ proc reorder_scan_chains {in_bus out_bus weight tolerance report_file} {
         $tail disconnect
         $tail connect $previous
 
-        puts $handle [format "%-6d %8d %7d %12d %12.1f" $index [llength $ordered] [dict size $leaves] $later $worst]
+        puts $handle [format "%-6d %8d %7d %12d %12.1f  %-12s %-12s %s" $index [llength $ordered] [dict size $leaves] $later $worst \
+            [format "%+.1f/%+.1f" {*}[dict get $offsets [lindex $ordered 0]]] \
+            [format "%+.1f/%+.1f" {*}[dict get $offsets [lindex $ordered end]]] [[lindex $ordered end] getName]]
     }
     close $handle
 

@@ -31,14 +31,16 @@ source $::env(FLOW_BLOCK_DIR)/clock.tcl
 if {$outline eq "short"} {
     source flow/${design}_short/clock.tcl
 }
-reorder_scan_chains scan_in scan_out 10.0 5.0 $out_dir/reports/4_scan_chains.rpt
+
+# The reorder reads the gating branches as the port leaves do
+source flow/lib/port_leaves.tcl
+reorder_scan_chains scan_in scan_out 10.0 5.0 $port_leaf_aim $out_dir/reports/4_scan_chains.rpt
 
 # Port registers out of port_leaf_aim onto leaves of their own, fed at the
 # clock's mean (port_leaves.tcl). The reorder chooses the chains' end flops,
 # which are port registers, so this step follows it: ahead of it, the reorder
 # made u_tile_control.block_high[18] a chain's end at +59.6 ps on the
 # estimate, out of the window.
-source flow/lib/port_leaves.tcl
 port_leaves $port_leaf_aim $port_leaf_reach $port_window $port_leaf_passes $out_dir/reports/4_port_leaves.rpt
 
 # The tree and the chains were edited in the database behind the parasitics
