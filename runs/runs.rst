@@ -141,4 +141,14 @@ under the run's number.
    30   ef4573b      short    signoff   +23.4      0         +2.7      0      0         SIGNOFF FAIL: clock slew 61.9 ps on 4 pins
    30   ef4573b      base     3_global  .          .         .         .      .         CI passed, 19 min on 3 cores beside run 30
    30   49e7a32      base     3_global  .          .         .         .      .         CI passed, 17 min on 12 cores
+   31   working      base     4_tree    .          .         .         .      .         Trial on run 30's placement: no leaf needed
+   31   working      short    4_tree    .          .         .         .      .         Trial on run 30's: 7 leaves, 70.0 to 24.9 est
+   31   working      short    6_final   +15.7      0         +2.1      0      0         Trial ECO on run 30's route: clock slew 48.9
+   31   00df413      base     3_global  .          .         .         .      .         CI passed, 25 min on 3 cores beside run 31
+   31   00df413      base     4_tree    -65.4      -428.1    -48.8     .      .         Chain ends within 25 ps; no port leaf
+   31   00df413      base     5_route   +11.4      0         -5.8      0      0         DRT 1 h 24 min, 7 passes, 32.8 GB
+   31   00df413      base     6_final   +12.1      0         +3.1      0      0         ECO: 41 SLVT, 4 delay cells, 2 slew buffers
+   31   00df413      base     signoff   +12.1      0         +3.1      0      0         SIGNOFF FAIL on rtl alone (tool row)
+   31   00df413      short    4_tree    -19.8      -109.2    -44.8     .      .         Chain 0 tail swapped; 2 port leaves, none out
+   31   673ecbc      base     3_global  .          .         .         .      .         CI passed, 26 min on 3 cores beside run 31
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

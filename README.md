@@ -14,54 +14,53 @@ outlines: the base outline (260.28 x 130.14 um) and the short outline
 
 ![Routed short outline](runs/figures/route_short.png)
 
-The pictures show the final databases of run 30 (`ef4573b`)
+The pictures show the final databases of the base outline of run 31
+(`00df413`) and of the short outline of run 30 (`ef4573b`)
 (`scripts/layout_picture.tcl`, as `make picture PICTURE_STAGE=6_final`
 and `make picture-short` run it), by cell class: SRAM macros (dark), flops
 (green), logic (blue), buffers (orange), clock gates (magenta) and clock
 buffers.
 
-## State at `ef4573b` (run 30)
+## State at `00df413` (run 31)
 
-The RTL was changed after release 1.0 (see Since release 1.0): a START
-written behind a tile that outlived a cfg reset was taken, a failed tile
-could then be recorded as done without error, and `BLOCK_COUNT` counted a
-stored block cut short by a truncation. Run 30 (record
-`runs/30_release.rst`) built both outlines from `ef4573b`, which holds the
-mend and its tests, with `make signoff THREADS=12 CPUS=0-11
-SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record SIGNOFF_OUTLINE_JOBS=2` in a clean
-clone with an empty `build/` folder, on 2026-12-27. The run was first
-started at `556d351` and restarted at `ef4573b`, which changes only the
-testbench, its cases and the documents, so the stages up to placement were
-taken over by their content stamps.
+Run 31 (record `runs/31_release.rst`) built both outlines from `00df413`
+with `make signoff THREADS=12 CPUS=0-11 SIGNOFF_JOBS=12
+SIGNOFF_RECORD=--record SIGNOFF_OUTLINE_JOBS=2` in a clean clone, on
+2026-12-27 and 28. Its RTL and tests are those of `ef4573b` (run 30); three
+layout scripts changed after run 30, each for one cause of a miss there (see
+Since release 1.0). The clone's `build/` held run 30's results, so each
+stage ran again only where its inputs' content had changed: synthesis and
+placement were taken over, and everything from the clock tree on ran again,
+the short outline from its floorplan.
 
-- Base outline: `SIGNOFF PASS`, 29 checks, among them `rtl`, which the
-  routed netlist had failed since run 17. Two own checks fail: the port
-  window at SS, on one scan-input register of a chain
-  (`g_slot[7].u_lane_slot.g_length[4].literal_limit[2]`, +31.4 ps against
-  30 ps; FF passes at +22.0 ps), and `make check-rtl-synth`, where sign-off's
-  `rtl` check now fails the synthesized netlist on the 349 register next
-  states and one SRAM input that it used to fail on the routed one, though
-  `equiv` proves the two netlists equal. Every other own check passed,
-  among them the flow's final table against sign-off's (within 0.00 ps),
-  and every bad input failed as it must.
-- Short outline, laid out from the base's final netlist: `SIGNOFF FAIL`,
-  28 checks pass, `rtl`, `[frozen]` and `equiv` among them, and `clocks`
-  fails: the clock-pin slew at TT reads 61.9 ps against 60 ps on four
-  registers (`pointer[0]` to `pointer[3]`) that sit 31 um from their leaf
-  buffer, which the ECO had already taken to SLVT. Two own checks fail:
-  the port window at SS, where seven registers fed by port leaves came out
-  early (worst -33.0 ps, `u_tile_control.tile_ended`; FF passes at
-  -19.9 ps), and the scan check, because chain 0 ends on a register that
-  samples `s_axis_tdata` directly. Its ECO routed clean after three checks,
-  where runs 28 and 29 had stopped there. The flow's final table equals
-  sign-off's (within 0.00 ps), and the idle power, IR sources, pins and
-  floorplan, views and cell mix pass.
+- Base outline: `SIGNOFF FAIL` on the `rtl` check alone, 28 checks pass.
+  `rtl` passed run 30's routed netlist and fails run 31's on the 349
+  register next states and one SRAM input that it failed on the routed
+  netlists of runs 17 to 29, while `equiv` proves the netlist equal to the
+  synthesized one, whose function run 30's shared (see Tools). Its row
+  `gdeflate_frontend:rtl:*` is restored in `signoff/pending` with a `tool:`
+  reason, under which `signoff run --only rtl` reads `rtl` open (the full
+  run was not repeated with the row). Every own check
+  passes but `make check-rtl-synth` (the same `tool:` fault, row
+  `rtl_synth`): the port window at SS and FF (worst -26.2 ps at SS, on a
+  scan register), the scan shift, idle power, views, cell mix, and the
+  flow's final table against sign-off's (within 0.00 ps); every bad input
+  failed as it must.
+- Short outline: run 31 lays it out again from the base's final netlist,
+  from 00:17 UTC. At this commit its detailed route, started at 00:58, was
+  still running, so none of the mends has been judged on it yet, and its
+  figures below are run 30's: `SIGNOFF FAIL` on the clock-pin slew (61.9 ps
+  at TT on four pins), the port window missed at SS (seven registers early,
+  down to -33.0 ps) and the scan check stopped at chain 0's tail. In run
+  31's tree stage the reorder ended chain 0 on
+  `u_header_decoder.cl_length[4][0]` in place of a register that samples
+  `s_axis_tdata`, and two port leaves brought every port register within
+  24.0 ps of the mean on the estimate (record 31).
 
-Neither outline is signed off: the base gives `SIGNOFF PASS` but fails two
-own checks, and the short outline fails sign-off's clock-pin slew and two
-own checks (see Open). Release 1.0 (`7b9dfcc`) stays the latest release.
-The run took 4 h 2 min from its restart (15:48 to 19:50 UTC): the base's
-GDS at 17:34, the short outline's at 19:20.
+Neither outline is signed off at `00df413`: the base gives `SIGNOFF FAIL`
+on `rtl` alone, a `tool:` row, and the short
+outline's run 31 result is not in yet. Release 1.0 (`7b9dfcc`) stays the
+latest release.
 
 ## Release 1.0
 
@@ -126,15 +125,37 @@ RTL (`556d351`, tests in `1c03ba9`, laid out in run 30):
 - The bench checks all three in `test=reset_cfg`, `test=errors` and
   `test=blocks`; the new checks fail on release 1.0's RTL (record 30).
 
+Layout scripts after run 30 (`00df413`, laid out in run 31, record 31):
+
+- Chain ends (`flow/lib/scan.tcl`): after the tree, each chain's end leaf
+  is the one within 40 um of its port's side nearest the clock's mean at
+  the worse of SS and FF, leaving out leaves behind a fine clock gate that
+  lie further than 25 ps from the mean, whose registers no port leaf can
+  bring earlier. Run 30's base ended chains 14 and 15 on such leaves, and
+  one of those last flops missed the port window (+31.4 ps). No chain may
+  end on a flop that samples a port or another domain: such a last flop
+  trades places with the last one before it that may end the chain (run 31:
+  chain 0 of the short outline, in place of
+  `u_stream_input.second_data[383]`).
+- Port leaves (`flow/lib/port_leaves.tcl`): each new leaf is placed first
+  and its feed chosen on its own stage, not on that of the leaf its
+  registers leave, which was 38 ps too long for the leaf that came out
+  early in run 30.
+- ECO clock buffers (`flow/lib/eco.tcl`): registers whose clock pins still
+  read over 65 ps at SS after their leaf's swap to SLVT share a new buffer
+  at their centre, fed from the leaf's input net. Run 30's short outline
+  left four such registers at 61.9 ps at TT against 60 ps.
+
 Layout scripts, all but the last in run 28 (`8f7b875`), all in runs 29
-(`ff99f6c`) and 30 (`ef4573b`), and on the base outline through sign-off in
-runs 28 to 30 (records 27 to 30):
+(`ff99f6c`), 30 (`ef4573b`) and 31 (`00df413`), and on the base outline
+through sign-off in runs 28 to 31 (records 27 to 31):
 
 - Port leaves (`flow/lib/port_leaves.tcl`): at the tree stage of both
   outlines, after the chain reorder, port registers more than 25 ps from
   their clock's mean at SS or FF on the estimate get a leaf buffer of their
   own at their centre, fed from the net of their gating domain's tree whose
-  arrival plus the leaf's stage comes nearest the mean at both corners. Run
+  arrival plus the new leaf's own stage comes nearest the mean at both
+  corners. Run
   28: base 5 leaves, worst port register +55.7 to +24.0 ps on the estimate,
   and the own port-window check passed at extraction (+26.3 ps at SS,
   +23.8 ps at FF); short 4 leaves, +51.6 to +20.5 ps, and the window passed
@@ -168,34 +189,36 @@ runs 28 to 30 (records 27 to 30):
 
 ## Targets and results
 
-The table compares the specification's targets with what was measured, for
-each outline, in run 30 at `ef4573b` (record 30). The Runs column names the
-run of each outline's figure.
+The table compares the specification's targets with what was measured: for
+the base outline in run 31 at `00df413` (record 31), and for the short
+outline in run 30 at `ef4573b` (record 30), since run 31's short outline was
+still being laid out at this commit. The Runs column names the run of each
+outline's figure.
 
 | Target (specification) | Base outline | Short outline | Runs |
 |---|---|---|---|
-| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +95.5 ps, TNS 0 | +63.4 ps, TNS 0 | 30, 30 |
-| 800 MHz after global routing and repair | setup +7.9 ps on the platform's wire values, hold +7.8 ps on the scaled ones | setup +6.0 ps, hold +8.0 ps | 30, 30 |
-| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +10.5 ps at SS in `func` (+10.5 before the ECO); hold +6.12 ps at SS, +7.91 ps at TT, +3.08 ps at FF; passes | setup +23.4 ps at SS in `func` (+0.7 before the ECO); hold +20.44 ps at SS, +10.66 ps at TT, +2.71 ps at FF; passes | 30, 30 |
-| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 30, 30 |
-| About 50,000 placed cells (an estimate), at most 100,000 | 76,668 placed; 72,534 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03, `726c287`) | 75,291 placed, from the base's netlist | 30, 30 |
-| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 30, 30 |
-| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,317.5 um2 of cells, 46.3% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,175.0 um2 of cells, 50.2% of the core less macros | 30, 30 |
+| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +95.5 ps, TNS 0 (run 30's placement, taken over) | +63.4 ps, TNS 0 (run 30) | 31, 30 |
+| 800 MHz after global routing and repair | setup +17.2 ps on the platform's wire values, hold +7.7 ps on the scaled ones | setup +6.0 ps, hold +8.0 ps (run 30) | 31, 30 |
+| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +12.1 ps at SS in `func` (+3.1 before the ECO); hold +12.53 ps at SS, +10.49 ps at TT, +3.07 ps at FF; passes | setup +23.4 ps at SS in `func` (+0.7 before the ECO); hold +20.44 ps at SS, +10.66 ps at TT, +2.71 ps at FF; passes (run 30) | 31, 30 |
+| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 31, 30 |
+| About 50,000 placed cells (an estimate), at most 100,000 | 76,703 placed; 72,534 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03, `726c287`) | 75,291 (run 30) placed, from the base's netlist | 31, 30 |
+| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 31, 30 |
+| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,313.5 um2 of cells, 46.3% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,175.0 um2 of cells, 50.2% of the core less macros (run 30) | 31, 30 |
 | Short outline: 7% of the height off the north edge | | 260.28 x 120.96 um; north pins moved down in order (9.180 um), the others in place | 30 |
-| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 30, 30 |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 30, 30 |
-| SLVT share at most 32% | 4.0% | 4.3% | 30, 30 |
-| Detailed routing without violations, no overflow | 0 violations after 5 passes, no overflow; ECO routes clean after three checks (11, 3 and 0 markers) | 0 violations after 6 passes, no overflow; ECO routes clean after three checks (2, 1 and 0 markers) | 30, 30 |
-| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.35% on VDD, 1.52% on VSS | 1.62% on VDD, 1.31% on VSS | 30, 30 |
-| Idle power at most 15% of full-load standard-cell power | 9.2%: 2.200 mW of 23.785 mW in the standard cells (77.77 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.6%: 1.994 mW of 23.306 mW in the standard cells (77.29 mW in all at full load) | 30, 30 |
-| Clock-pin slew at most 60 ps at TT; port skew | 49.9 ps; sign-off port skew 31.3 ps at SS against 62.5 ps; mean insertion 391.3 ps (`clk_core`) and 357.0 ps (`clk_cfg`) at SS | misses: 61.9 ps on 4 of 15,576 clock pins (`pointer[0]` to `pointer[3]`); sign-off port skew 33.1 ps at SS against 62.5 ps; mean insertion 388.1 ps (`clk_core`) and 348.9 ps (`clk_cfg`) at SS | 30, 30 |
-| Slew at most 0.32 ns at SS | worst 0.2927 ns at SS | worst 0.2960 ns at SS | 30, 30 |
-| Port registers within 30 ps of their clock's mean (own check) | misses at SS on one register, `g_slot[7].u_lane_slot.g_length[4].literal_limit[2]` (scan input of a chain) at +31.4 ps; passes at FF, worst +22.0 ps | misses at SS on 7 registers fed by port leaves, early by up to 33.0 ps (`u_tile_control.tile_ended`); passes at FF, worst -19.9 ps | 30, 30 |
-| Scan: every chain shifts without loss | 16 chains, 15,574 flops, pass | 16 chains, 15,574 flops; the own check fails: chain 0 ends on `u_stream_input.second_data[496]`, which samples `s_axis_tdata` directly | 30, 30 |
-| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 30, 30 |
-| The short outline keeps the base's logic and pin order (`[frozen]`) | | pass (no change of logic or pin order); `equiv` passes | 30 |
-| The routed netlist matches the RTL (signoff `rtl`) | passes (7 of 7); `make check-rtl-synth` fails (see Open) | passes (7 of 7) | 30, 30 |
-| Sign-off verdict | `SIGNOFF PASS`: 29 checks pass | `SIGNOFF FAIL`: 28 checks pass, `clocks` fails on the clock-pin slew | 30, 30 |
+| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 31, 30 |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 31, 30 |
+| SLVT share at most 32% | 4.1% | 4.3% (run 30) | 31, 30 |
+| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after three checks (8, 6 and 3 nets routed again) | 0 violations after 6 passes, no overflow; ECO routes clean after three checks (2, 1 and 0 markers) (run 30) | 31, 30 |
+| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.35% on VDD, 1.52% on VSS | 1.62% on VDD, 1.31% on VSS (run 30) | 31, 30 |
+| Idle power at most 15% of full-load standard-cell power | 9.3%: 2.209 mW of 23.784 mW in the standard cells (77.77 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.6%: 1.994 mW of 23.306 mW in the standard cells (77.29 mW in all at full load) (run 30) | 31, 30 |
+| Clock-pin slew at most 60 ps at TT; port skew | 47.97 ps; sign-off port skew 26.3 ps at SS against 62.5 ps; mean insertion 391.3 ps (`clk_core`) and 359.6 ps (`clk_cfg`) at SS | misses in run 30: 61.9 ps on 4 of 15,576 clock pins (`pointer[0]` to `pointer[3]`); sign-off port skew 33.1 ps at SS against 62.5 ps; mean insertion 388.1 ps (`clk_core`) and 348.9 ps (`clk_cfg`) at SS | 31, 30 |
+| Slew at most 0.32 ns at SS | worst 0.3137 ns at SS | worst 0.2960 ns at SS (run 30) | 31, 30 |
+| Port registers within 30 ps of their clock's mean (own check) | passes: worst -26.2 ps at SS (a scan register), +22.4 ps at FF | misses in run 30 at SS on 7 registers fed by port leaves, early by up to 33.0 ps (`u_tile_control.tile_ended`); passes at FF, worst -19.9 ps | 31, 30 |
+| Scan: every chain shifts without loss | 16 chains, 15,574 flops, pass | 16 chains, 15,574 flops; in run 30 the own check fails: chain 0 ends on `u_stream_input.second_data[496]`, which samples `s_axis_tdata` directly | 31, 30 |
+| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass (run 30) | 31, 30 |
+| The short outline keeps the base's logic and pin order (`[frozen]`) | | pass (no change of logic or pin order); `equiv` passes (run 30) | 30 |
+| The routed netlist matches the RTL (signoff `rtl`) | fails on 349 register next states and one SRAM input, a `tool:` row (see Tools); `make check-rtl-synth` fails the same way | passes (7 of 7, run 30) | 31, 30 |
+| Sign-off verdict | `SIGNOFF FAIL` on `rtl` alone: 28 checks pass; under the restored `tool:` row `signoff run --only rtl` reads `rtl` open | `SIGNOFF FAIL` in run 30: 28 checks pass, `clocks` fails on the clock-pin slew | 31, 30 |
 
 
 ## Status
@@ -205,20 +228,17 @@ Closed:
   item by item), integration notes and the reference model with its
   generated cases.
 - The full RTL at `SLOTS = 8`, changed after release 1.0 at `556d351` (see
-  Since release 1.0). The cell estimate of about 50,000 is missed at 76,668
-  placed cells (run 30); `SLOTS = 4` would come nearer, but it halves the
+  Since release 1.0). The cell estimate of about 50,000 is missed at 76,703
+  placed cells (run 31); `SLOTS = 4` would come nearer, but it halves the
   throughput below the goal of 7.9 symbols a cycle.
 - The bench, coverage, mutants, the four-state reset check and the reset
   tests, in CI.
-- The base outline (run 30): `SIGNOFF PASS`, every check of the sign-off
-  command, `rtl` among them; setup and hold in both modes at every corner,
-  slew, routing, DRC, LVS, IR drop, clocks, power, the die-area goal, SLVT
-  share and utilization; and every own check but the two under Open, with
-  the flow's final table equal to sign-off's.
-- The short outline, from the base's final netlist (run 30): every sign-off
-  check but `clocks`, among them `rtl`, `[frozen]` logic and pin order,
-  `equiv`, hold at every corner, IR drop, routing, slew and the die-area
-  goal; its ECO routed clean after three checks.
+- The base outline (run 31): every check of the sign-off command but
+  `rtl` (a `tool:` row, under Open); setup and hold in both modes at every
+  corner, slew, routing, DRC, LVS, IR drop, clocks, power, the die-area
+  goal, SLVT share and utilization; and every own check but `make
+  check-rtl-synth`, among them the port window at SS and FF and the scan
+  shift, with the flow's final table equal to sign-off's.
 - Release 1.0 (`7b9dfcc`): both outlines built and signed off in one `make
   signoff` from a clean checkout (run 26).
 - Hand-off views of both outlines, each Liberty model from a session of one
@@ -230,59 +250,40 @@ Closed:
   check's marker reader (`make check-eco-markers-bad`, in `make test`).
 
 Open:
-- The port window (row `clock_port_window` in `signoff/pending`). In run 30
-  the base misses it at SS on one scan-input register of a chain on a fine
-  clock gate of slot 7 (`g_length[4].literal_limit[2]`, +31.4 ps). The tree
-  stage found it and `g_length[11].distance_limit[9]` at +43 to +45 ps on
-  the estimate, and their port leaves could only be fed from the gate's
-  output net, which brought them to +37.2 and +34.8 ps (record 30). A chain
-  that starts on a register of an early branch, chosen when the chains are
-  reordered after the tree, would avoid this; it is not written.
-  The short outline misses it at SS the other way: the tree stage gave 7
-  port leaves for 9 late registers (worst +70.0 to +24.8 ps on the
-  estimate), and seven of their registers came out early once extracted,
-  -30.1 to -33.0 ps (`done_toggle`, `tile_ended`, `tile_failed`,
-  `beat_taken` and three `m_sym` registers); FF passes (worst -19.9 ps). The
-  leaf fed from the root net of `clk_core` was predicted at +13.2 ps. The
-  estimate of a leaf's arrival needs checking against extraction before the
-  leaves can close the window on both outlines.
-- `make check-rtl-synth` fails in run 30 (row `rtl_synth`, `tool:`):
-  sign-off's `rtl` check finds 349 register next states and one SRAM input
-  of the synthesized netlist different from the RTL, the items that it
-  found on the routed netlists of runs 17 to 29, while it passes the routed
-  netlist of run 30 and `equiv` proves the two netlists equal (15,587 of
-  15,587 register next states). The check's verdict follows the netlist's
-  structure, not its function (see Tools).
-- The short outline fails sign-off's clock-pin slew (row
-  `gdeflate_frontend_short:clocks:slew/*`): 61.9 ps at TT against 60 ps on
-  `pointer[0]` to `pointer[3]`, four registers of a 21-register leaf that
-  sit 31 um west of it. The ECO took that leaf to SLVT, since they read
-  69.9 ps at SS, over its 65 ps; that was not enough, because the wire sets
-  their slew. A buffer of their own at their centre, in the ECO, is the
-  planned fix. It would clock them about 10 ps later: the paths from the
-  pointer registers hold the outline's worst setup slack at SS (+23.4 ps,
-  from `pointer[4]`), and hold into `pointer[0]` to `pointer[3]` at FF is
-  at least +10.95 ps, which leaves room. It is not written.
-- The short outline's scan check fails (row `short_scan_chain_tail`): after
-  the chains are reordered by clock leaf, chain 0 ends on
-  `u_stream_input.second_data[496]`, whose data comes straight from the
-  `s_axis_tdata` pin. The check takes any register that samples a pin as
-  the first stage of a synchronizer. The reorder should not end a chain on
-  such a register.
-- The ECO's guards are judged on four ECOs: run 28's short one (trial B),
-  the base's of runs 29 and 30 and the short outline's of run 30. An obstruction on M3 or above could
-  still cover a via of pin access, though none did there; markers on M2
-  route both nets again and can come back when one of them is later routed
-  alone (trial B, check 5).
+- The short outline of run 31 (`00df413`) was still in its detailed route
+  at this commit. Run 30's short outline failed sign-off's clock-pin slew
+  (row `gdeflate_frontend_short:clocks:slew/*`), the port window at SS
+  (row `clock_port_window`) and the scan check (row
+  `short_scan_chain_tail`); the mends for all three are in `00df413` (see
+  Since release 1.0 and record 31) and have not yet been judged on a
+  routed short outline. The ECO's clock buffer was tried on run 30's short
+  route alone (worst clock-pin slew at TT 61.88 to 48.93 ps, one session at
+  TT on each final SPEF), and the run 31 base needed none.
+- Sign-off's `rtl` check fails run 31's routed base netlist (row
+  `gdeflate_frontend:rtl:*`, `tool:`) and, as in run 30, the synthesized
+  netlist (`make check-rtl-synth`, row `rtl_synth`, `tool:`), on 349
+  register next states and one SRAM input, while it passed run 30's routed
+  netlists and `equiv` proves every one of these netlists equal to the
+  synthesized one (15,587 of 15,587 register next states). Its verdict
+  follows the netlist's structure, not its function (see Tools). With the
+  row, `signoff run --only rtl` reads `rtl` open.
+- The port window on the estimate: the tree stage leaves chain ends and
+  port registers up to 25 ps from the mean, and extraction moved the
+  clock's mean up to 8 ps against a leaf two buffers below the root (record
+  31). The base passed at extraction in run 31 (worst -26.2 ps at SS).
+- The ECO's guards are judged on five ECOs: run 28's short one (trial B),
+  the base's of runs 29 to 31 and the short outline's of run 30. An
+  obstruction on M3 or above could still cover a via of pin access, though
+  none did there; markers on M2 route both nets again and can come back
+  when one of them is later routed alone (trial B, check 5).
 - The ECO's estimate of a second or third delay cell is not exercised: every
-  endpoint of runs 28 to 30 took one cell.
+  endpoint of runs 28 to 31 took one cell.
 - Slew misses that the estimate at global routing does not see are still
-  left to the ECO stage: run 30's base ECO added 3 slew buffers (nets of 54
-  and 31 pins and a 153 um scan wire), where run 28's added none. The
-  estimate at global routing read pins over 240 ps up to 1.244 times short
-  of extraction in run 28 (`scripts/slew_error.tcl`); a 21% margin (record
-  27, trial C) still left 32 pins of a 109-pin net for the ECO, so the
-  margin stays at 10%.
+  left to the ECO stage: run 31's base ECO added 2 slew buffers (nets of 55
+  and 25 pins), run 30's 3. The estimate at global routing read pins over
+  240 ps up to 1.244 times short of extraction in run 28
+  (`scripts/slew_error.tcl`); a 21% margin (record 27, trial C) still left
+  32 pins of a 109-pin net for the ECO, so the margin stays at 10%.
 - `make signoff-short` runs its own checks in sub-makes, which do not inherit
   `-o`: restarted over an older base database, as in run 21, they begin to
   rebuild the base, so those checks were run one by one there.
@@ -316,13 +317,16 @@ verdicts. Up to run 29 it failed the routed netlist of either outline on
 one; on a 20,607-cell part of the design it failed with every scan input
 tied to its own flop and passed with one moved (run 17). In run 30 it passed
 the routed netlists of both outlines and failed the synthesized one on the
-same items,
-naming five registers of the RTL without a partner
-(`header_error_code[2:0]`, `step_fault_code[2]`, `literal_total[8]`),
-while `equiv` proves the two netlists equal. `make check-rtl-synth` runs the
-check on the synthesized netlist, linked unplaced, and `make
-check-rtl-synth-bad` changes one gate and must fail; the failing own check
-stands open in `signoff/pending` with a reason that starts with `tool:`.
+same items, naming five registers of the RTL without a partner
+(`header_error_code[2:0]`, `step_fault_code[2]`, `literal_total[8]`). In
+run 31, whose chains are ordered otherwise, it fails the base's routed
+netlist on the same items again, and the synthesized one as before, at
+sign-off 1.6d, while `equiv` proves each routed netlist equal
+to the one synthesized netlist. `make check-rtl-synth` runs the check on the
+synthesized netlist, linked unplaced, and `make check-rtl-synth-bad` changes
+one gate and must fail. The failing checks stand open in `signoff/pending`
+with reasons that start with `tool:`, and `equiv` with the gate-level runs
+of the final netlist stand in for them.
 
 ## Building
 
@@ -334,7 +338,7 @@ stands open in `signoff/pending` with a reason that starts with `tool:`.
 | `make place THREADS=8` | Synthesis, floorplan with scan, placement and timing repair of the base outline |
 | `make tree cts route eco finish gds` | Clock tree, repair, routing with repair at global routing, the ECO on the routed database (threshold swaps, then hold delay cells routed in incrementally), fill, GDS |
 | `make short-cts short-gds` | The short outline from the base's final netlist: floorplan at 260.28 x 120.96 um, placement, tree, routing, ECO and GDS |
-| `make signoff` | Builds both outlines to GDS from a clean checkout and signs them off, one after the other: `signoff run` in full, the idle window's power, the views and the own checks with their bad inputs. `SIGNOFF_OUTLINES=base` leaves the short outline out; `SIGNOFF_OUTLINE_JOBS=2` lays the short outline out during the base's sign-off and own checks (run 22: the short's router peaked at 32.0 GB beside them on the 47 GB machine; in run 19 a third job beside them got it killed); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. Outside CI: at twelve threads the base took 1 h 40 to 2 h 4 min to GDS and 20 min of `signoff run`, the short outline's layout about 2 h (runs 19 to 28; run 26: 1 h 53 min to the base's GDS, 2 h 4 min for the short layout, 4 h 28 min for the whole `make signoff`; run 28: 1 h 55 min to the base's GDS, the short layout stopped in its ECO after 2 h 37 min; run 30: 1 h 46 min from placement to the base's GDS, 1 h 46 min for the short layout, 4 h 2 min in all from its restart after placement), with up to 32.5 GB in detailed routing |
+| `make signoff` | Builds both outlines to GDS from a clean checkout and signs them off, one after the other: `signoff run` in full, the idle window's power, the views and the own checks with their bad inputs. `SIGNOFF_OUTLINES=base` leaves the short outline out; `SIGNOFF_OUTLINE_JOBS=2` lays the short outline out during the base's sign-off and own checks (run 22: the short's router peaked at 32.0 GB beside them on the 47 GB machine; in run 19 a third job beside them got it killed); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. Outside CI: at twelve threads the base took 1 h 40 to 2 h 4 min to GDS and 20 min of `signoff run`, the short outline's layout about 2 h (runs 19 to 28; run 26: 1 h 53 min to the base's GDS, 2 h 4 min for the short layout, 4 h 28 min for the whole `make signoff`; run 28: 1 h 55 min to the base's GDS, the short layout stopped in its ECO after 2 h 37 min; run 30: 1 h 46 min from placement to the base's GDS, 1 h 46 min for the short layout, 4 h 2 min in all from its restart after placement; run 31: 2 h 19 min from its start to the base's GDS, synthesis and placement taken over by their stamps), with up to 32.8 GB in detailed routing |
 | `make signoff-short` | The short outline's sign-off (`signoff/gdeflate_frontend_short.toml`, with its `[frozen]` table against the base's final netlist) and own checks |
 | `make views OUTLINE=base\|short` | Hand-off views of an outline's final database in `build/flow/OUTLINE/views/`: GDS, netlist, SPEF at each corner, the SDC of modes `func` and `shift`, the abstract LEF, Liberty models at SS, TT and FF (a session each), and the pin file; `make views-short` calls it for the short outline |
 | `make check-views check-views-bad` | Reads the views back and compares their pins and arcs; the bad target damages copies (a LEF pin, a fast-corner arc, a typical arc without its related pin, a fast model with slow delays) and passes only if the check fails on each; `make check-views-short` does both for the short outline |
