@@ -30,10 +30,10 @@ are listed below.
    Die (um)            260.28 x 130.14      260.28 x 120.96      flow settings; runs 10 and 11
    Core inset (um)     1.08                 1.08                 flow settings
    Utilization         42.7% at floorplan   46.8% at floorplan   runs 08 and 11
-   Cell area (um2)     12,313.5 routed      12,175.0 routed      runs 31 and 30
-   Placed cells        76,703               75,291               runs 31 and 30
-   Sign-off            SIGNOFF FAIL (rtl,   SIGNOFF FAIL (clock  runs 31 and 30,
-                       a tool: row)         pin slew)            README
+   Cell area (um2)     12,313.5 routed      12,179.5 routed      run 31
+   Placed cells        76,703               75,370               run 31
+   Sign-off            SIGNOFF FAIL (rtl,   SIGNOFF FAIL (rtl,   run 31, README
+                       a tool: row)         a tool: row)
    ==================  ===================  ===================  ==============================
 
 Figures in this document name the run that measured them. A figure that no run
@@ -104,13 +104,12 @@ as the functional ports that the tester drives and strobes.
 enables of their output registers directly, because a ready seen a cycle late
 would lose or repeat a transfer. Every output is driven by a register beside
 its pin. The sign-off skew at the port registers was 26.3 ps against a limit of
-62.5 ps in the base outline (run 31) and 33.1 ps in the short outline (run
-30). The specification's own window of 30 ps around the clock's mean is met
-at the slow and the fast corner in the base outline (worst -26.2 ps, a scan
-register at the slow corner, run 31). In the short outline it was missed at
-the slow corner by six control registers of the output cone and
-``u_stream_input.beat_taken`` (-30.1 to -33.0 ps) and met at the fast
-corner (run 30).
+62.5 ps in the base outline and 26.8 ps in the short outline (run 31). The
+specification's own window of 30 ps around the clock's mean is met at the
+slow and the fast corner in the base outline (worst -26.2 ps, a scan
+register at the slow corner), and in the short outline at the slow corner
+(worst -26.7 ps); at the fast corner the short outline misses it on one
+register, ``done_toggle``, at +31.8 ps (run 31).
 
 3. Clocks
 =========
@@ -130,14 +129,13 @@ block's insertion delay below.
    Period in mode shift         10 ns             10 ns             constraints
    Insertion, SS, base          391.3 ps          359.6 ps          run 31, extracted
    Insertion, FF, base          227.3 ps          235.8 ps          run 31, extracted
-   Insertion, SS, short         388.0 ps          348.9 ps          run 30, extracted
-   Insertion, FF, short         223.6 ps          226.7 ps          run 30, extracted
+   Insertion, SS, short         376.2 ps          325.5 ps          run 31, extracted
+   Insertion, FF, short         217.4 ps          213.4 ps          run 31, extracted
    ===========================  ================  ================  ===========================
 
 Insertion is the mean arrival at the registers from the clock pin. The worst
-clock-pin slew at the typical corner was 47.97 ps in the base outline (run
-31) and 61.9 ps in the short outline, on four registers far from their leaf
-(run 30), against the specification's 60 ps. In the base outline ``clk_cfg`` arrives 31.7 ps before ``clk_core`` at
+clock-pin slew at the typical corner was 47.97 ps in the base outline and
+44.07 ps in the short outline (run 31), against the specification's 60 ps. In the base outline ``clk_cfg`` arrives 31.7 ps before ``clk_core`` at
 the slow corner and 8.5 ps after it at the fast corner (run 31). The top
 balances its clock network against these figures of the outline it places.
 
@@ -197,9 +195,8 @@ The specification's limit of 2% static IR drop per rail is the block's share
 of the chip's budget. It covers the drop from the M8 crossings to the cells,
 and the drops of the levels add, so the top must hold its own drop down to the
 M8 straps within the chip's budget less 2%. The block's drop was 1.35% on
-``VDD`` and 1.52% on ``VSS`` in the base outline (run 31) and 1.62% on
-``VDD`` and 1.31% on ``VSS`` in the short outline (run 30; 2.11% on ``VSS``
-in run 21,
+``VDD`` and 1.52% on ``VSS`` in the base outline and 1.63% on ``VDD`` and
+1.31% on ``VSS`` in the short outline (run 31; 2.11% on ``VSS`` in run 21,
 before its code-length SRAM moved onto a ``VSS`` strap),
 with 4 mW in each 64x256 macro, 2 mW in each 128x64
 macro and 0.5 mW in the 64x21 macro. Full-load power was 77.77 mW at the
@@ -235,10 +232,7 @@ chain's flops and ports. Each chain's first and last flop, which sample
 mean at both corners, and no chain ends on a flop that samples a port or
 another domain. The shift simulation passed through every chain on the
 routed netlist in runs 08, 10, 16, 20, 25, 26, 30 and 31, and in the short
-outline in runs 21, 25 and 26. In run 30 the short outline's chain 0 ended
-on a register that samples ``s_axis_tdata`` directly, which the scan check
-refuses as a possible synchronizer stage, so its shift simulation did not
-run there.
+outline in runs 21, 25, 26 and 31.
 
 7. Shorter outline
 ==================
@@ -267,16 +261,18 @@ boundary are listed below.
    Targets                      unchanged
    ===========================  ====================================================
 
-In run 30 the short outline was placed again from the base's final netlist
+In run 31 the short outline was placed again from the base's final netlist
 of the same run. Its netlist keeps the base's logic and pin order (sign-off's
 ``[frozen]`` check, with the scan inputs that the chain reorder reconnects
 listed as exceptions) and is proved equivalent to the base's synthesized
-netlist. Setup, hold at every corner (+2.71 ps at FF the worst), slew,
-routing, DRC, LVS and IR drop pass. The clock-pin slew at TT misses on four
-registers (61.9 ps against 60 ps), so the short outline is not signed off.
+netlist. Setup, hold at every corner (+3.16 ps at FF the worst), slew, the
+clock-pin slew (44.07 ps at TT), routing, DRC, LVS and IR drop pass.
+Sign-off's ``rtl`` check fails it, as it fails the base, on a fault of the
+check (README, Tools), so the short outline is not signed off.
 The top's last ``VSS`` strap inside the short die lies at y = 102.6 um, and
 the floorplan centres the code-length SRAM on it: the drop on ``VSS`` went
-from 2.11% (run 21, SRAM near the north edge) to 1.31% (runs 25, 26 and 30).
+from 2.11% (run 21, SRAM near the north edge) to 1.31% (runs 25, 26, 30 and
+31).
 
 8. Views
 ========
@@ -312,8 +308,8 @@ against the top.
 Each Liberty view is written in an OpenROAD session that loads its corner
 alone, since with several corners loaded the fast view would take the slow
 corner's clock-to-output and hide hold misses at the top. The block's own
-hold slack at FF is small (+3.07 ps in the base outline, run 31, and
-+2.71 ps in the short outline, run 30), and a top that times
+hold slack at FF is small (+3.07 ps in the base outline and +3.16 ps in the
+short outline, run 31), and a top that times
 the block flat, with its own extraction and its own choice of the ports'
 reference registers, may read internal hold a few picoseconds worse than the
 block's sign-off did (not measured here): a top that does so should repair hold at its own level

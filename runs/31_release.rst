@@ -99,8 +99,9 @@ renews.
 The base reached its GDS at 00:17 and was signed off by 00:36 (the idle
 window by 00:41); its own checks ended at 01:19 with ``make signoff-base: a
 step failed``, for ``make check-rtl-synth``. The short outline was laid out beside them
-from 00:17 and started its detailed route at 00:58, which was still
-running when this record was written (02:25). CI by hand on ``00df413``, with an empty ``HOME``,
+from 00:17; its GDS came at 02:38, its sign-off by 03:01 (the idle window
+by 03:08), and the run ended at 03:24 with ``make signoff-short: a step
+failed``, for the port window at FF: 5 h 26 min in all. CI by hand on ``00df413``, with an empty ``HOME``,
 passed on cores 12 to 14 beside the run (21:58 to 22:20).
 
 4. Base Outline
@@ -184,10 +185,11 @@ of section 6.
 5. Short Outline
 ================
 
-Run 31 placed the short outline again from the base's final netlist. The
-stages up to global routing:
+The short outline was placed again from the base's final netlist. Its
+netlist keeps the base's logic and pin order (``[frozen]``: no change;
+``equiv`` passes).
 
-.. table:: Stage figures of run 31, short outline, up to global routing (setup at SS, hold at FF)
+.. table:: Stage figures of run 31, short outline (setup at SS, hold at FF)
 
    ====================  ==========  ==========  ===========  ======
    Stage                 Setup (ps)  Hold (ps)   Area (um2)   Cells
@@ -197,17 +199,79 @@ stages up to global routing:
    ``4_cts``             +5.9        +8.0        12,160.4     75,183
    ``5_global``          -106.1      -3.8        12,160.4     75,183
    ``5_repaired_clock``  +13.9       +8.0        12,179.5     75,324
+   ``5_extracted``       +6.9        +1.5        12,179.5     75,324
+   ``5_eco``             +16.4       +1.5        12,179.5     75,324
    ====================  ==========  ==========  ===========  ======
 
 In the tree stage the reorder's last-flop rule acted once: chain 0 would
 have ended on ``u_stream_input.second_data[383]``, which samples
 ``s_axis_tdata``, and ends on ``u_header_decoder.cl_length[4][0]``
 instead. That flop was +31.0 ps at SS on the estimate, and the port leaves
-gave it and three late registers of ``clknet_leaf_2_clk_core_regs`` leaves
-of their own (stages 33.3 and 38.9 ps at SS), which left every port
-register within 24.0 ps of the mean on the estimate, none beyond the aim
-(``reports/4_port_leaves.rpt``). The routed outline, its ECO and its
-sign-off were not in when this record was written.
+gave it and three late registers of ``clknet_leaf_2_clk_core_regs``
+(``done_toggle`` among them) leaves of their own, with stages of 33.3 and
+38.9 ps at SS, which left every port register within 24.0 ps of the mean
+on the estimate (``reports/4_port_leaves.rpt``).
+
+The detailed route took 1 h 28 min (peak 31.9 GB), with 30,546, 4,367,
+3,402, 80, 13, 9, 9 and 0 violations over its passes. The ECO swapped no
+clock leaf (the worst register clock-pin slew read 53.7 ps at SS) and so
+added no clock buffer, took 31 cells to SLVT for setup (+6.9 to +16.4 ps),
+none to RVT for hold, and added 4 delay cells at 4 endpoints (one each,
+12.5 to 13.9 ps of rise on the estimate against 0.26 to 1.55 ps needed); no
+pin was over the signal slew limit. Its route checks sent 4 nets back, then
+none.
+
+Sign-off (``signoff run``, full, ``--record``): ``SIGNOFF FAIL``, 27
+checks passed; ``rtl`` failed as on the base (section 6), and ``clocks``
+failed only on run 30's pending row for the clock-pin slew, under which
+nothing failed (``remove the row``). ``antenna``, ``rebuilt``, ``levels``,
+``faults`` and ``record`` not applicable. That row is removed and the
+``rtl`` row restored for this outline; sign-off was not run again in full
+with the rows as they now stand.
+
+.. table:: Sign-off figures of run 31, short outline
+
+   ==============================  ==========================================================
+   Figure                          Value
+   ==============================  ==========================================================
+   setup, SS, ``func``             +16.412 ps; ``shift`` +1,219.0 ps
+   hold, both modes                +9.987 ps at SS, +9.217 ps at TT, +3.159 ps at FF
+   clock-pin slew, TT              44.07 ps (limit 60), ``u_input_queue.next_beat[186]``
+   port skew, ``func``, SS         ``clk_core`` 26.8 ps (limit 62.5), ``clk_cfg`` 11.0 ps
+   slew, SS                        0.2935 ns (limit 0.32)
+   IR drop                         1.632% on VDD, 1.313% on VSS, limit 2%
+   power, TT, full load            77.36 mW, 53.98 mW of it in the SRAMs (an estimate)
+   cells, wire length              75,370 placed, 564,679 um
+   routing, DRC, LVS, ``equiv``,   pass
+   ``[frozen]``
+   ``rtl``                         fails: the items of the base (section 6)
+   ==============================  ==========================================================
+
+.. table:: Own checks of run 31, short outline
+
+   ==============================  ==========================================================
+   Check                           Result
+   ==============================  ==========================================================
+   idle power                      pass, 8.7% (2.023 mW of 23.384 mW in the standard cells)
+   IR sources, pins, floorplan     pass
+   scan shift                      pass, 16 chains, 15,574 flops
+   port window, SS                 pass: ``m_sym`` -9.8 to +26.1 ps, ``s_axis`` -12.3 to
+                                   +10.3 ps, ``s_axil`` -11.0 to +4.4 ps, scan -26.7 to
+                                   +19.2 ps
+   port window, FF                 fails: ``done_toggle`` at +31.8 ps; ``s_axis`` -8.5 to
+                                   +18.6 ps, scan -13.2 to +12.0 ps
+   cell mix                        pass, 4.3% SLVT of 75,328 cells, utilization 50.2%
+      views, read back                pass, and each damaged copy failed as it must
+   timing agreement                pass, within 0.00 ps
+   ==============================  ==========================================================
+
+``done_toggle`` kept its leaf, ``clknet_leaf_3_clk_core_regs``: a session
+on the ``4_tree`` database with the placement estimate read it at +15.7 ps
+at SS and +20.7 ps at FF from the clock's mean, inside the port leaves' aim
+of 25 ps. Extracted, it is 11 ps later against the mean at FF. The aim
+leaves 5 ps between itself and the window for what the estimate misses,
+which was not enough here, and no step of the flow measures the window on
+extracted parasitics before sign-off.
 
 6. The ``rtl`` Check
 ====================
@@ -236,16 +300,18 @@ follows the netlist's structure, not its function. The row
 7. Not Done
 ===========
 
-- The short outline of run 31 had not reached its ECO when this record
-  was written, so its clock-pin slew, port window and scan check are not
-  yet judged after the mends; run 30's misses stand in ``signoff/pending``
-  until they are.
-- ``rtl`` fails the base's routed netlist (row
-  ``gdeflate_frontend:rtl:*``, ``tool:``) and the synthesized netlist (row
-  ``rtl_synth``, ``tool:``), section 6. ``signoff run --only rtl`` with
-  the restored row reads ``rtl`` open (``SIGNOFF PARTIAL``, exit 0).
+- Neither outline gives ``SIGNOFF PASS``: ``rtl`` fails the routed
+  netlists of both (rows ``gdeflate_frontend:rtl:*`` and
+  ``gdeflate_frontend_short:rtl:*``, ``tool:``) and the synthesized netlist
+  (row ``rtl_synth``, ``tool:``), section 6. With the restored row,
+  ``signoff run --only rtl`` reads ``rtl`` open on the base (``SIGNOFF
+  PARTIAL``, exit 0).
+- The short outline misses the own port window at FF on ``done_toggle``
+  (+31.8 ps), beyond release 1.0's +30.3 ps (row ``clock_port_window``,
+  section 5). Measuring the port window again on extracted parasitics, in
+  the ECO, would catch what the estimate misses; it is not written.
 - The ECO's clock buffer step was exercised only in the trial on run 30's
-  short route; the base of run 31 needed none.
+  short route; neither outline of run 31 needed one.
 - The base ECO added 2 slew buffers; the estimate at global routing still
   reads some long nets fast.
 - No ECO delay cell after the first was exercised.

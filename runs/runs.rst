@@ -150,5 +150,8 @@ under the run's number.
    31   00df413      base     6_final   +12.1      0         +3.1      0      0         ECO: 41 SLVT, 4 delay cells, 2 slew buffers
    31   00df413      base     signoff   +12.1      0         +3.1      0      0         SIGNOFF FAIL on rtl alone (tool row)
    31   00df413      short    4_tree    -19.8      -109.2    -44.8     .      .         Chain 0 tail swapped; 2 port leaves, none out
+   31   00df413      short    5_route   +8.4       0         +2.9      0      0         DRT 1 h 28 min, 8 passes, 31.9 GB
+   31   00df413      short    6_final   +16.4      0         +3.2      0      0         ECO: 31 SLVT, 4 delay cells, 2 checks
+   31   00df413      short    signoff   +16.4      0         +3.2      0      0         FAIL: rtl (tool) and stale slew row; window FF
    31   673ecbc      base     3_global  .          .         .         .      .         CI passed, 26 min on 3 cores beside run 31
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

@@ -14,8 +14,8 @@ outlines: the base outline (260.28 x 130.14 um) and the short outline
 
 ![Routed short outline](runs/figures/route_short.png)
 
-The pictures show the final databases of the base outline of run 31
-(`00df413`) and of the short outline of run 30 (`ef4573b`)
+The pictures show the final databases of both outlines of run 31
+(`00df413`)
 (`scripts/layout_picture.tcl`, as `make picture PICTURE_STAGE=6_final`
 and `make picture-short` run it), by cell class: SRAM macros (dark), flops
 (green), logic (blue), buffers (orange), clock gates (magenta) and clock
@@ -40,27 +40,31 @@ the short outline from its floorplan.
   synthesized one, whose function run 30's shared (see Tools). Its row
   `gdeflate_frontend:rtl:*` is restored in `signoff/pending` with a `tool:`
   reason, under which `signoff run --only rtl` reads `rtl` open (the full
-  run was not repeated with the row). Every own check
-  passes but `make check-rtl-synth` (the same `tool:` fault, row
-  `rtl_synth`): the port window at SS and FF (worst -26.2 ps at SS, on a
-  scan register), the scan shift, idle power, views, cell mix, and the
-  flow's final table against sign-off's (within 0.00 ps); every bad input
-  failed as it must.
-- Short outline: run 31 lays it out again from the base's final netlist,
-  from 00:17 UTC. At this commit its detailed route, started at 00:58, was
-  still running, so none of the mends has been judged on it yet, and its
-  figures below are run 30's: `SIGNOFF FAIL` on the clock-pin slew (61.9 ps
-  at TT on four pins), the port window missed at SS (seven registers early,
-  down to -33.0 ps) and the scan check stopped at chain 0's tail. In run
-  31's tree stage the reorder ended chain 0 on
-  `u_header_decoder.cl_length[4][0]` in place of a register that samples
-  `s_axis_tdata`, and two port leaves brought every port register within
-  24.0 ps of the mean on the estimate (record 31).
+  run was not repeated with the row). Every own check passes but `make
+  check-rtl-synth` (the same `tool:` fault, row `rtl_synth`): the port
+  window at SS and FF (worst -26.2 ps at SS, on a scan register), the scan
+  shift, idle power, views, cell mix, and the flow's final table against
+  sign-off's (within 0.00 ps); every bad input failed as it must.
+- Short outline, laid out from the base's final netlist: `SIGNOFF FAIL`,
+  27 checks pass, `[frozen]` and `equiv` among them. `rtl` fails as on the
+  base, and its row `gdeflate_frontend_short:rtl:*` is restored with a
+  `tool:` reason. `clocks` fails only on run 30's row for the clock-pin
+  slew, under which nothing failed: the slew is 44.07 ps at TT against
+  60 ps (61.9 ps in run 30), and the row is removed. Sign-off was not run again in full with the
+  rows as they now stand. Own checks: the scan shift passes through every chain (in the tree stage the
+  reorder ended chain 0 on `u_header_decoder.cl_length[4][0]` in place of
+  a register that samples `s_axis_tdata`); the port window passes at SS
+  (worst -26.7 ps) and misses at FF on one register, `done_toggle`, at
+  +31.8 ps, beyond release 1.0's one miss (+30.3 ps at FF); idle power, IR
+  sources, pins, floorplan, cell mix, views and the timing agreement
+  (within 0.00 ps) pass.
 
-Neither outline is signed off at `00df413`: the base gives `SIGNOFF FAIL`
-on `rtl` alone, a `tool:` row, and the short
-outline's run 31 result is not in yet. Release 1.0 (`7b9dfcc`) stays the
-latest release.
+Neither outline is signed off at `00df413`. Both fail sign-off's `rtl`
+check, a `tool:` row on each, so neither can give `SIGNOFF PASS` at this
+netlist, and the short outline misses the own port window at FF by 1.8 ps.
+Release 1.0 (`7b9dfcc`) stays the latest release. The run took 5 h 26 min
+(21:58 to 03:24 UTC): the base's GDS at 00:17, the short outline's at
+02:38.
 
 ## Release 1.0
 
@@ -189,36 +193,34 @@ through sign-off in runs 28 to 31 (records 27 to 31):
 
 ## Targets and results
 
-The table compares the specification's targets with what was measured: for
-the base outline in run 31 at `00df413` (record 31), and for the short
-outline in run 30 at `ef4573b` (record 30), since run 31's short outline was
-still being laid out at this commit. The Runs column names the run of each
-outline's figure.
+The table compares the specification's targets with what was measured, for
+each outline, in run 31 at `00df413` (record 31). The Runs column names the
+run of each outline's figure.
 
 | Target (specification) | Base outline | Short outline | Runs |
 |---|---|---|---|
-| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +95.5 ps, TNS 0 (run 30's placement, taken over) | +63.4 ps, TNS 0 (run 30) | 31, 30 |
-| 800 MHz after global routing and repair | setup +17.2 ps on the platform's wire values, hold +7.7 ps on the scaled ones | setup +6.0 ps, hold +8.0 ps (run 30) | 31, 30 |
-| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +12.1 ps at SS in `func` (+3.1 before the ECO); hold +12.53 ps at SS, +10.49 ps at TT, +3.07 ps at FF; passes | setup +23.4 ps at SS in `func` (+0.7 before the ECO); hold +20.44 ps at SS, +10.66 ps at TT, +2.71 ps at FF; passes (run 30) | 31, 30 |
-| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 31, 30 |
-| About 50,000 placed cells (an estimate), at most 100,000 | 76,703 placed; 72,534 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03, `726c287`) | 75,291 (run 30) placed, from the base's netlist | 31, 30 |
-| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 31, 30 |
-| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,313.5 um2 of cells, 46.3% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,175.0 um2 of cells, 50.2% of the core less macros (run 30) | 31, 30 |
-| Short outline: 7% of the height off the north edge | | 260.28 x 120.96 um; north pins moved down in order (9.180 um), the others in place | 30 |
-| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 31, 30 |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 31, 30 |
-| SLVT share at most 32% | 4.1% | 4.3% (run 30) | 31, 30 |
-| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after three checks (8, 6 and 3 nets routed again) | 0 violations after 6 passes, no overflow; ECO routes clean after three checks (2, 1 and 0 markers) (run 30) | 31, 30 |
-| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.35% on VDD, 1.52% on VSS | 1.62% on VDD, 1.31% on VSS (run 30) | 31, 30 |
-| Idle power at most 15% of full-load standard-cell power | 9.3%: 2.209 mW of 23.784 mW in the standard cells (77.77 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.6%: 1.994 mW of 23.306 mW in the standard cells (77.29 mW in all at full load) (run 30) | 31, 30 |
-| Clock-pin slew at most 60 ps at TT; port skew | 47.97 ps; sign-off port skew 26.3 ps at SS against 62.5 ps; mean insertion 391.3 ps (`clk_core`) and 359.6 ps (`clk_cfg`) at SS | misses in run 30: 61.9 ps on 4 of 15,576 clock pins (`pointer[0]` to `pointer[3]`); sign-off port skew 33.1 ps at SS against 62.5 ps; mean insertion 388.1 ps (`clk_core`) and 348.9 ps (`clk_cfg`) at SS | 31, 30 |
-| Slew at most 0.32 ns at SS | worst 0.3137 ns at SS | worst 0.2960 ns at SS (run 30) | 31, 30 |
-| Port registers within 30 ps of their clock's mean (own check) | passes: worst -26.2 ps at SS (a scan register), +22.4 ps at FF | misses in run 30 at SS on 7 registers fed by port leaves, early by up to 33.0 ps (`u_tile_control.tile_ended`); passes at FF, worst -19.9 ps | 31, 30 |
-| Scan: every chain shifts without loss | 16 chains, 15,574 flops, pass | 16 chains, 15,574 flops; in run 30 the own check fails: chain 0 ends on `u_stream_input.second_data[496]`, which samples `s_axis_tdata` directly | 31, 30 |
-| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass (run 30) | 31, 30 |
-| The short outline keeps the base's logic and pin order (`[frozen]`) | | pass (no change of logic or pin order); `equiv` passes (run 30) | 30 |
-| The routed netlist matches the RTL (signoff `rtl`) | fails on 349 register next states and one SRAM input, a `tool:` row (see Tools); `make check-rtl-synth` fails the same way | passes (7 of 7, run 30) | 31, 30 |
-| Sign-off verdict | `SIGNOFF FAIL` on `rtl` alone: 28 checks pass; under the restored `tool:` row `signoff run --only rtl` reads `rtl` open | `SIGNOFF FAIL` in run 30: 28 checks pass, `clocks` fails on the clock-pin slew | 31, 30 |
+| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +95.5 ps, TNS 0 (run 30's placement, taken over) | +48.2 ps, TNS 0 | 31, 31 |
+| 800 MHz after global routing and repair | setup +17.2 ps on the platform's wire values, hold +7.7 ps on the scaled ones | setup +13.9 ps, hold +8.0 ps | 31, 31 |
+| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +12.1 ps at SS in `func` (+3.1 before the ECO); hold +12.53 ps at SS, +10.49 ps at TT, +3.07 ps at FF; passes | setup +16.4 ps at SS in `func` (+6.9 before the ECO); hold +9.99 ps at SS, +9.22 ps at TT, +3.16 ps at FF; passes | 31, 31 |
+| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 31, 31 |
+| About 50,000 placed cells (an estimate), at most 100,000 | 76,703 placed; 72,534 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03, `726c287`) | 75,370 placed, from the base's netlist | 31, 31 |
+| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 31, 31 |
+| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,313.5 um2 of cells, 46.3% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,179.5 um2 of cells, 50.2% of the core less macros | 31, 31 |
+| Short outline: 7% of the height off the north edge | | 260.28 x 120.96 um; north pins moved down in order (9.180 um), the others in place | 31 |
+| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 31, 31 |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 31, 31 |
+| SLVT share at most 32% | 4.1% | 4.3% | 31, 31 |
+| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after three checks (8, 6 and 3 nets routed again) | 0 violations after 8 passes, no overflow; ECO routes clean after two checks (4 nets routed again, then none) | 31, 31 |
+| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.35% on VDD, 1.52% on VSS | 1.63% on VDD, 1.31% on VSS | 31, 31 |
+| Idle power at most 15% of full-load standard-cell power | 9.3%: 2.209 mW of 23.784 mW in the standard cells (77.77 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.7%: 2.023 mW of 23.384 mW in the standard cells (77.36 mW in all at full load) | 31, 31 |
+| Clock-pin slew at most 60 ps at TT; port skew | 47.97 ps; sign-off port skew 26.3 ps at SS against 62.5 ps; mean insertion 391.3 ps (`clk_core`) and 359.6 ps (`clk_cfg`) at SS | 44.07 ps; sign-off port skew 26.8 ps at SS against 62.5 ps; mean insertion 376.2 ps (`clk_core`) and 325.5 ps (`clk_cfg`) at SS | 31, 31 |
+| Slew at most 0.32 ns at SS | worst 0.3137 ns at SS | worst 0.2935 ns at SS | 31, 31 |
+| Port registers within 30 ps of their clock's mean (own check) | passes: worst -26.2 ps at SS (a scan register), +22.4 ps at FF | misses at FF on one register, `done_toggle` at +31.8 ps (release 1.0: `beat_high_plus[12]` at +30.3 ps); passes at SS, worst -26.7 ps | 31, 31 |
+| Scan: every chain shifts without loss | 16 chains, 15,574 flops, pass | 16 chains, 15,574 flops, pass | 31, 31 |
+| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 31, 31 |
+| The short outline keeps the base's logic and pin order (`[frozen]`) | | pass (no change of logic or pin order); `equiv` passes | 31 |
+| The routed netlist matches the RTL (signoff `rtl`) | fails on 349 register next states and one SRAM input, a `tool:` row (see Tools); `make check-rtl-synth` fails the same way | fails as on the base, a `tool:` row | 31, 31 |
+| Sign-off verdict | `SIGNOFF FAIL` on `rtl` alone: 28 checks pass; under the restored `tool:` row `signoff run --only rtl` reads `rtl` open | `SIGNOFF FAIL`: 27 checks pass; `rtl` fails (`tool:` row) and `clocks` fails only on run 30's slew row, now removed | 31, 31 |
 
 
 ## Status
@@ -239,6 +241,14 @@ Closed:
   goal, SLVT share and utilization; and every own check but `make
   check-rtl-synth`, among them the port window at SS and FF and the scan
   shift, with the flow's final table equal to sign-off's.
+- The short outline, from the base's final netlist (run 31): every check
+  of the sign-off command but `rtl` (a `tool:` row) and `clocks`, which
+  failed only on a stale row, now removed; among them the
+  clock-pin slew (44.07 ps at TT), `[frozen]` logic and pin order, `equiv`,
+  hold at every corner, IR drop, routing, slew and the die-area goal; and
+  every own check but the port window at FF, among them the scan shift
+  through every chain, idle power, IR sources, pins, floorplan, views,
+  cell mix and the timing agreement.
 - Release 1.0 (`7b9dfcc`): both outlines built and signed off in one `make
   signoff` from a clean checkout (run 26).
 - Hand-off views of both outlines, each Liberty model from a session of one
@@ -250,29 +260,30 @@ Closed:
   check's marker reader (`make check-eco-markers-bad`, in `make test`).
 
 Open:
-- The short outline of run 31 (`00df413`) was still in its detailed route
-  at this commit. Run 30's short outline failed sign-off's clock-pin slew
-  (row `gdeflate_frontend_short:clocks:slew/*`), the port window at SS
-  (row `clock_port_window`) and the scan check (row
-  `short_scan_chain_tail`); the mends for all three are in `00df413` (see
-  Since release 1.0 and record 31) and have not yet been judged on a
-  routed short outline. The ECO's clock buffer was tried on run 30's short
-  route alone (worst clock-pin slew at TT 61.88 to 48.93 ps, one session at
-  TT on each final SPEF), and the run 31 base needed none.
-- Sign-off's `rtl` check fails run 31's routed base netlist (row
-  `gdeflate_frontend:rtl:*`, `tool:`) and, as in run 30, the synthesized
-  netlist (`make check-rtl-synth`, row `rtl_synth`, `tool:`), on 349
-  register next states and one SRAM input, while it passed run 30's routed
-  netlists and `equiv` proves every one of these netlists equal to the
-  synthesized one (15,587 of 15,587 register next states). Its verdict
-  follows the netlist's structure, not its function (see Tools). With the
-  row, `signoff run --only rtl` reads `rtl` open.
-- The port window on the estimate: the tree stage leaves chain ends and
-  port registers up to 25 ps from the mean, and extraction moved the
-  clock's mean up to 8 ps against a leaf two buffers below the root (record
-  31). The base passed at extraction in run 31 (worst -26.2 ps at SS).
-- The ECO's guards are judged on five ECOs: run 28's short one (trial B),
-  the base's of runs 29 to 31 and the short outline's of run 30. An
+- Sign-off's `rtl` check fails the routed netlists of both outlines of run
+  31 (rows `gdeflate_frontend:rtl:*` and `gdeflate_frontend_short:rtl:*`,
+  `tool:`) and, as in run 30, the synthesized netlist (`make
+  check-rtl-synth`, row `rtl_synth`, `tool:`), on 349 register next states
+  and one SRAM input, while it passed run 30's routed netlists and `equiv`
+  proves every one of these netlists equal to the synthesized one (15,587
+  of 15,587 register next states). Its verdict follows the netlist's
+  structure, not its function (see Tools). So neither outline gives
+  `SIGNOFF PASS` at `00df413`; under its row, `signoff run --only rtl`
+  reads `rtl` open on the base.
+- The port window of the short outline at FF (row `clock_port_window`):
+  `done_toggle` at +31.8 ps against 30 ps. The tree stage read it at
+  +15.7 ps at SS and +20.7 ps at FF on the placement estimate, inside the
+  port leaves' aim of 25 ps, so it kept its leaf
+  (`clknet_leaf_3_clk_core_regs`); extraction put it 11 ps later against
+  the mean at FF. The aim leaves 5 ps to the window for what the estimate
+  misses, and here that was not enough; nothing measures the window again
+  on extracted parasitics before sign-off. SS passes (worst -26.7 ps), and
+  the base passes at both corners (record 31).
+- The ECO's clock buffer for far clock pins was exercised only in the trial
+  on run 30's short route (worst clock-pin slew at TT 61.88 to 48.93 ps):
+  neither outline of run 31 had a pin over 65 ps at SS (60.9 and 53.7 ps).
+- The ECO's guards are judged on six ECOs: run 28's short one (trial B),
+  the base's of runs 29 to 31 and the short outline's of runs 30 and 31. An
   obstruction on M3 or above could still cover a via of pin access, though
   none did there; markers on M2 route both nets again and can come back
   when one of them is later routed alone (trial B, check 5).
