@@ -227,7 +227,8 @@ failed only on run 30's pending row for the clock-pin slew, under which
 nothing failed (``remove the row``). ``antenna``, ``rebuilt``, ``levels``,
 ``faults`` and ``record`` not applicable. That row is removed and the
 ``rtl`` row restored for this outline; sign-off was not run again in full
-with the rows as they now stand.
+with the rows as they now stand, and ``signoff run --only rtl,clocks`` with
+them read ``clocks`` passed (16 of 16 items) and ``rtl`` open.
 
 .. table:: Sign-off figures of run 31, short outline
 

@@ -51,7 +51,8 @@ the short outline from its floorplan.
   `tool:` reason. `clocks` fails only on run 30's row for the clock-pin
   slew, under which nothing failed: the slew is 44.07 ps at TT against
   60 ps (61.9 ps in run 30), and the row is removed. Sign-off was not run again in full with the
-  rows as they now stand. Own checks: the scan shift passes through every chain (in the tree stage the
+  rows as they now stand; `signoff run --only rtl,clocks` with them reads
+  `clocks` passed (16 of 16 items) and `rtl` open. Own checks: the scan shift passes through every chain (in the tree stage the
   reorder ended chain 0 on `u_header_decoder.cl_length[4][0]` in place of
   a register that samples `s_axis_tdata`); the port window passes at SS
   (worst -26.7 ps) and misses at FF on one register, `done_toggle`, at
@@ -268,8 +269,8 @@ Open:
   proves every one of these netlists equal to the synthesized one (15,587
   of 15,587 register next states). Its verdict follows the netlist's
   structure, not its function (see Tools). So neither outline gives
-  `SIGNOFF PASS` at `00df413`; under its row, `signoff run --only rtl`
-  reads `rtl` open on the base.
+  `SIGNOFF PASS` at `00df413`; under the rows, `signoff run --only rtl`
+  reads `rtl` open on each outline.
 - The port window of the short outline at FF (row `clock_port_window`):
   `done_toggle` at +31.8 ps against 30 ps. The tree stage read it at
   +15.7 ps at SS and +20.7 ps at FF on the placement estimate, inside the
