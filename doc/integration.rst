@@ -135,8 +135,9 @@ block's insertion delay below.
 
 Insertion is the mean arrival at the registers from the clock pin. The worst
 clock-pin slew at the typical corner was 47.97 ps in the base outline and
-44.07 ps in the short outline (run 31), against the specification's 60 ps. In the base outline ``clk_cfg`` arrives 31.7 ps before ``clk_core`` at
-the slow corner and 8.5 ps after it at the fast corner (run 31). The top
+44.07 ps in the short outline (run 31), against the specification's 60 ps.
+In the base outline ``clk_cfg`` arrives 31.7 ps before ``clk_core`` at the
+slow corner and 8.5 ps after it at the fast corner (run 31). The top
 balances its clock network against these figures of the outline it places.
 
 4. Resets

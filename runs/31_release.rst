@@ -82,6 +82,27 @@ cells. Trial: the ECO and finish stages on run 30's short route gave
 one TT session on each final database and SPEF read the worst register
 clock-pin slew at 61.88 ps on run 30's and 48.93 ps on the trial's.
 
+The trials and side measurements were run so (``$B`` the build folder of
+run 30 or 31, ``$S`` a scratch folder holding a link to the stage's input
+database, four threads for the trials, one for the sessions):
+
+.. code-block:: text
+
+   env FLOW_DESIGN=gdeflate_frontend FLOW_OUTLINE=base|short FLOW_OUT=$S \
+       FLOW_BLOCK_DIR=flow/gdeflate_frontend FLOW_SYNTH_DIR=$B/synth FLOW_LIB_DIR=$B/lib FLOW_THREADS=4 \
+       openroad -no_init -no_splash -exit -threads 4 -log $S/logs/tree.log flow/lib/tree.tcl
+   (the same with flow/lib/eco.tcl, then flow/lib/finish.tcl, on a copy of 5_route.odb)
+
+The arrival and slew figures of this section came from two scratch
+sessions, not kept in the repository. The first sources
+``flow/lib/open.tcl``, opens a stage with the placement estimate or, for a
+final database, with its SPEF read into each corner before the SDC, and
+prints ``clock_arrival::measure``'s mean and each load of named clock nets
+with its arrival at SS and FF and its offset from the mean. The second
+loads the TT Liberty alone with the final SPEF and SDC and prints the worst
+register clock-pin slews. Neither is a check, and neither was run on a bad
+input.
+
 3. Run
 ======
 

@@ -154,4 +154,5 @@ under the run's number.
    31   00df413      short    6_final   +16.4      0         +3.2      0      0         ECO: 31 SLVT, 4 delay cells, 2 checks
    31   00df413      short    signoff   +16.4      0         +3.2      0      0         FAIL: rtl (tool) and stale slew row; window FF
    31   673ecbc      base     3_global  .          .         .         .      .         CI passed, 26 min on 3 cores beside run 31
+   31   d924f7b      base     3_global  .          .         .         .      .         CI passed, 24 min on 12 cores
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================
