@@ -447,24 +447,6 @@ proc key_less {a b} {
     return 0
 }
 
-# Offsets in ps of flops from their clock's mean arrival at the slow and the
-# fast corner, as the port window measures them: {inst {slow fast}}
-proc clock_offsets {flops} {
-    set found [dict create]
-    foreach clock {clk_core clk_cfg} {
-        lassign [::clock_arrival::measure $clock] name pins means
-        foreach inst $flops {
-            set pin [get_pins "[$inst getName]/CLK"]
-            if {![dict exists $pins $pin]} continue
-            set times [dict get $pins $pin]
-            dict set found $inst [lmap corner {slow fast} {
-                expr {1e12 * ([dict get $times $corner] - [dict get $means $corner])}
-            }]
-        }
-    }
-    return $found
-}
-
 # After the tree, each chain keeps its flops and its ports but is reordered
 # leaf by leaf. A link between two flops of one leaf holds by itself; a link
 # between leaves loses the skew when the next leaf is clocked later. Leaves
@@ -514,7 +496,9 @@ proc reorder_scan_chains {in_bus out_bus weight tolerance aim report_file} {
         foreach inst $members {
             dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
         }
-        set offsets [clock_offsets $members]
+        # {flop {clock slow fast}} in ps from the clock's mean, as the port
+        # window measures them
+        lassign [::port_leaves::offsets $members] offsets
         set arrival [dict create]
         set centre [dict create]
         set offset [dict create]
@@ -529,7 +513,7 @@ proc reorder_scan_chains {in_bus out_bus weight tolerance aim report_file} {
                 lassign [instance_centre $inst] x y
                 incr sum_x $x
                 incr sum_y $y
-                set sums [lmap sum $sums value [dict get $offsets $inst] {expr {$sum + $value}}]
+                set sums [lmap sum $sums value [lrange [dict get $offsets $inst] 1 2] {expr {$sum + $value}}]
             }
             dict set centre $leaf [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
             dict set offset $leaf [tcl::mathfunc::max {*}[lmap sum $sums {expr {abs($sum) / [llength $flops]}}]]
@@ -643,8 +627,8 @@ proc reorder_scan_chains {in_bus out_bus weight tolerance aim report_file} {
         $tail connect $previous
 
         puts $handle [format "%-6d %8d %7d %12d %12.1f  %-12s %-12s %s" $index [llength $ordered] [dict size $leaves] $later $worst \
-            [format "%+.1f/%+.1f" {*}[dict get $offsets [lindex $ordered 0]]] \
-            [format "%+.1f/%+.1f" {*}[dict get $offsets [lindex $ordered end]]] [[lindex $ordered end] getName]]
+            [format "%+.1f/%+.1f" {*}[lrange [dict get $offsets [lindex $ordered 0]] 1 2]] \
+            [format "%+.1f/%+.1f" {*}[lrange [dict get $offsets [lindex $ordered end]] 1 2]] [[lindex $ordered end] getName]]
     }
     close $handle
 
