@@ -106,6 +106,12 @@ input.
 3. Run
 ======
 
+``38b63b9``, after the run, makes the reorder read the port registers' offsets
+through ``port_leaves::offsets`` in place of a copy of it in ``scan.tcl``.
+The tree stage run again with it on run 31's base placement, at twelve
+threads, wrote the same chain and port-leaf reports and a byte-identical
+``4_tree.odb``.
+
 ``make signoff THREADS=12 CPUS=0-11 SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record
 SIGNOFF_OUTLINE_JOBS=2`` ran in a clean clone of ``00df413`` from 21:58 UTC
 on 2026-12-27, with ``build/`` on the folder of run 30, so that each stage

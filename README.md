@@ -63,7 +63,10 @@ the short outline from its floorplan.
 Neither outline is signed off at `00df413`. Both fail sign-off's `rtl`
 check, a `tool:` row on each, so neither can give `SIGNOFF PASS` at this
 netlist, and the short outline misses the own port window at FF by 1.8 ps.
-Release 1.0 (`7b9dfcc`) stays the latest release. The run took 5 h 26 min
+Release 1.0 (`7b9dfcc`) stays the latest release. After run 31, `38b63b9`
+removes a copy of the port registers' offset code from `flow/lib/scan.tcl`;
+the tree stage on run 31's base placement wrote a byte-identical database
+with it, and no other flow file changed. The run took 5 h 26 min
 (21:58 to 03:24 UTC): the base's GDS at 00:17, the short outline's at
 02:38.
 
