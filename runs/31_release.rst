@@ -106,12 +106,6 @@ input.
 3. Run
 ======
 
-``38b63b9``, after the run, makes the reorder read the port registers' offsets
-through ``port_leaves::offsets`` in place of a copy of it in ``scan.tcl``.
-The tree stage run again with it on run 31's base placement, at twelve
-threads, wrote the same chain and port-leaf reports and a byte-identical
-``4_tree.odb``.
-
 ``make signoff THREADS=12 CPUS=0-11 SIGNOFF_JOBS=12 SIGNOFF_RECORD=--record
 SIGNOFF_OUTLINE_JOBS=2`` ran in a clean clone of ``00df413`` from 21:58 UTC
 on 2026-12-27, with ``build/`` on the folder of run 30, so that each stage
@@ -129,7 +123,13 @@ step failed``, for ``make check-rtl-synth``. The short outline was laid out besi
 from 00:17; its GDS came at 02:38, its sign-off by 03:01 (the idle window
 by 03:08), and the run ended at 03:24 with ``make signoff-short: a step
 failed``, for the port window at FF: 5 h 26 min in all. CI by hand on ``00df413``, with an empty ``HOME``,
-passed on cores 12 to 14 beside the run (21:58 to 22:20).
+passed on cores 12 to 14 beside the run (21:58 to 22:23).
+
+``38b63b9``, after the run, makes the reorder read the port registers' offsets
+through ``port_leaves::offsets`` in place of a copy of it in ``scan.tcl``.
+The tree stage run again with it on run 31's base placement, at twelve
+threads, wrote the same chain and port-leaf reports and a byte-identical
+``4_tree.odb``.
 
 4. Base Outline
 ===============
