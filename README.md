@@ -50,11 +50,12 @@ the short outline from its floorplan.
   base, and its row `gdeflate_frontend_short:rtl:*` is restored with a
   `tool:` reason. `clocks` fails only on run 30's row for the clock-pin
   slew, under which nothing failed: the slew is 44.07 ps at TT against
-  60 ps (61.9 ps in run 30), and the row is removed. Sign-off was not run again in full with the
-  rows as they now stand; `signoff run --only rtl,clocks` with them reads
-  `clocks` passed (16 of 16 items) and `rtl` open. Own checks: the scan shift passes through every chain (in the tree stage the
-  reorder ended chain 0 on `u_header_decoder.cl_length[4][0]` in place of
-  a register that samples `s_axis_tdata`); the port window passes at SS
+  60 ps (61.9 ps in run 30), and the row is removed. Sign-off was not run
+  again in full with the rows as they now stand; `signoff run --only
+  rtl,clocks` with them reads `clocks` passed (16 of 16 items) and `rtl`
+  open. Own checks: the scan shift passes through every chain (in the tree
+  stage the reorder ended chain 0 on `u_header_decoder.cl_length[4][0]` in
+  place of a register that samples `s_axis_tdata`); the port window passes at SS
   (worst -26.7 ps) and misses at FF on one register, `done_toggle`, at
   +31.8 ps, beyond release 1.0's one miss (+30.3 ps at FF); idle power, IR
   sources, pins, floorplan, cell mix, views and the timing agreement
@@ -203,7 +204,7 @@ run of each outline's figure.
 
 | Target (specification) | Base outline | Short outline | Runs |
 |---|---|---|---|
-| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +95.5 ps, TNS 0 (run 30's placement, taken over) | +48.2 ps, TNS 0 | 31, 31 |
+| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +95.5 ps, TNS 0 (run 30's placement, taken over by run 31) | +48.2 ps, TNS 0 | 30, 31 |
 | 800 MHz after global routing and repair | setup +17.2 ps on the platform's wire values, hold +7.7 ps on the scaled ones | setup +13.9 ps, hold +8.0 ps | 31, 31 |
 | 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +12.1 ps at SS in `func` (+3.1 before the ECO); hold +12.53 ps at SS, +10.49 ps at TT, +3.07 ps at FF; passes | setup +16.4 ps at SS in `func` (+6.9 before the ECO); hold +9.99 ps at SS, +9.22 ps at TT, +3.16 ps at FF; passes | 31, 31 |
 | Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 31, 31 |
