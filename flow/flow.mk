@@ -140,6 +140,7 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_route.stamp
 
 $(FLOW_OUT)/5_eco.stamp: $(FLOW_OUT)/5_route.odb FORCE
 	$(call stamp,$@,$(FLOW_OUT)/5_route.odb $(OPEN_SCRIPTS) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/flavour.tcl flow/lib/corner_timing.tcl flow/lib/clock_buffer.tcl \
+	    flow/lib/port_window.tcl scripts/port_registers.tcl \
 	    flow/lib/eco_route.tcl flow/lib/eco_round.tcl)
 
 $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/5_eco.stamp

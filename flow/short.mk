@@ -98,6 +98,7 @@ $(SHORT_OUT)/5_route.odb: $(SHORT_OUT)/5_route.stamp
 
 $(SHORT_OUT)/5_eco.stamp: $(SHORT_OUT)/5_route.odb FORCE
 	$(call stamp,$@,$(SHORT_OUT)/5_route.odb $(OPEN_SCRIPTS) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/flavour.tcl flow/lib/corner_timing.tcl flow/lib/clock_buffer.tcl \
+	    flow/lib/port_window.tcl scripts/port_registers.tcl \
 	    flow/lib/eco_route.tcl flow/lib/eco_round.tcl)
 
 $(SHORT_OUT)/5_eco.odb: $(SHORT_OUT)/5_eco.stamp

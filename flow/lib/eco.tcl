@@ -97,6 +97,186 @@ proc far_clock_buffer {leaf pins index} {
 }
 
 # =============================================================================
+# Port window
+# =============================================================================
+
+# The tree stage aims the port registers at their clock's mean on the
+# placement estimate (port_leaves.tcl), and extraction moves them: on the
+# short outline done_toggle read +20.7 ps at FF there, inside port_leaf_aim,
+# and +31.8 ps on the routed parasitics, out of the specification's 30 ps
+# window (run 31). Here each port register is measured on the routed
+# parasitics, one corner to a session (port_window.tcl), as the check and
+# sign-off measure it. A leaf buffer whose port registers lie beyond
+# eco_port_aim on one side of the mean takes the fastest flavour if they are
+# late, the slowest if early. A flavour keeps the footprint and pins, so the
+# extracted parasitics stand for the swapped leaf. On run 31's short route,
+# done_toggle's leaf in SLVT put it at +27.5 ps at FF and +15.7 ps at SS.
+# The port registers are then measured again, and a leaf whose port
+# registers' worst offset did not fall, or whose clock pins then pass
+# eco_clock_slew, takes its master back. The aim keeps 2 ps for what the
+# later cells and routes of this stage move: done_toggle read +31.8 ps at FF
+# both on run 31's routed and on its final parasitics. The setup and hold
+# steps below see the swapped leaves.
+set eco_port_aim 28.0
+
+# Offsets of every port register from its clock's mean at each corner of
+# view_corners, in sessions side by side: {name {clock {corner offset ...}}}
+proc port_window_offsets {stage spef} {
+    global out_dir view_corners
+    set saved [array get ::env FLOW_*]
+    set ::env(FLOW_THREADS) [expr {max(1, $::env(FLOW_THREADS) / [dict size $view_corners])}]
+    set ::env(FLOW_WINDOW_STAGE) $stage
+    set ::env(FLOW_WINDOW_SPEF)  $spef
+    set sessions {}
+    foreach corner [dict keys $view_corners] {
+        set list $out_dir/reports/$stage.$corner.window
+        file delete $list
+        set ::env(FLOW_WINDOW_CORNER) $corner
+        set ::env(FLOW_WINDOW_LIST)   $list
+        set log $out_dir/logs/$stage.window.$corner
+        lappend sessions $corner $list [open |[list [info nameofexecutable] -no_init -no_splash -exit \
+            -threads $::env(FLOW_THREADS) -log $log.log flow/lib/port_window.tcl > $log.out 2>@1] w]
+    }
+    foreach name [array names ::env FLOW_*] { unset ::env($name) }
+    array set ::env $saved
+    set offsets [dict create]
+    foreach {corner list pipe} $sessions {
+        close $pipe
+        set handle [open $list]
+        foreach line [split [string trim [read $handle]] \n] {
+            if {![regexp {^(\S+) (\S+) (-?[0-9.]+)$} $line -> name clock offset]} {
+                error "eco: unparsed line in $list: $line"
+            }
+            dict set offsets $name clock $clock
+            dict set offsets $name $corner $offset
+        }
+        close $handle
+    }
+    dict for {name entry} $offsets {
+        if {[dict size $entry] != [dict size $view_corners] + 1} {
+            error "eco: $name measured at [expr {[dict size $entry] - 1}] of [dict size $view_corners] corners"
+        }
+    }
+    return $offsets
+}
+
+# Worst offset of a register over the corners, with its sign
+proc window_worst {entry} {
+    set worst 0.0
+    dict for {corner offset} $entry {
+        if {$corner ne "clock" && abs($offset) > abs($worst)} { set worst $offset }
+    }
+    return $worst
+}
+
+# Port registers of each leaf buffer: {leaf {name ...}}
+proc window_leaves {offsets} {
+    set leaves [dict create]
+    foreach name [dict keys $offsets] {
+        set net [get_nets -of_objects [get_pins "$name/CLK"]]
+        set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+        if {$driver eq ""} continue
+        dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $name
+    }
+    return $leaves
+}
+
+proc leaf_worst {offsets names} {
+    return [tcl::mathfunc::max 0.0 {*}[lmap name $names { expr {abs([window_worst [dict get $offsets $name]])} }]]
+}
+
+proc leaf_clock_slew {leaf} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/Y]] -filter "direction==input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+    return $worst
+}
+
+proc window_table {handle offsets limit title} {
+    global view_corners
+    puts $handle $title
+    puts $handle [format "  %-60s %-8s %s" register clock [join [lmap corner [dict keys $view_corners] { format %8s $corner }]]]
+    set out 0
+    foreach name [lsort [dict keys $offsets]] {
+        set entry [dict get $offsets $name]
+        if {abs([window_worst $entry]) <= $limit} continue
+        puts $handle [format "  %-60s %-8s %s" $name [dict get $entry clock] \
+            [join [lmap corner [dict keys $view_corners] { format %+8.1f [dict get $entry $corner] }]]]
+        incr out
+    }
+    puts $handle "  $out registers"
+}
+
+set window_report [open $out_dir/reports/5_eco_port_window.rpt w]
+puts $window_report "# port registers against the clock's mean on the routed parasitics, one corner to a session (port_window.tcl)"
+puts $window_report [format "# aim %.1f ps, window %.1f ps" $eco_port_aim $port_window]
+# The clock leaves swapped above for slew have moved their registers: on
+# run 31's base, the skid registers' leaf in SLVT put them at +21.9 ps at SS,
+# from +30.5 ps on the route as it was. So the state of this session is
+# measured, not the routed database.
+write_db $out_dir/5_eco_window.odb
+set window_before [port_window_offsets 5_eco_window $out_dir/5_route.spef]
+file delete $out_dir/5_eco_window.odb
+window_table $window_report $window_before $eco_port_aim "port registers beyond the aim after the clock leaves' swaps"
+
+set window_leaves [window_leaves $window_before]
+set window_swaps [dict create]
+dict for {leaf names} $window_leaves {
+    set sides {}
+    foreach name $names {
+        set worst [window_worst [dict get $window_before $name]]
+        if {abs($worst) > $eco_port_aim} { lappend sides [expr {$worst > 0 ? "late" : "early"}] }
+    }
+    set sides [lsort -unique $sides]
+    if {![llength $sides]} continue
+    set master [get_property [get_lib_cells -of_objects [get_cells $leaf]] name]
+    if {[llength $sides] > 1} {
+        puts $window_report "  $leaf: port registers late and early beyond the aim, left as it is"
+        continue
+    }
+    if {![string match BUF* $master] || [dict exists $far_clock $leaf]} {
+        puts $window_report "  $leaf ($master): not a leaf buffer that the ECO may swap, left as it is"
+        continue
+    }
+    set twin [flavour_twin $master [expr {$sides eq "late" ? $fastest : $slowest}]]
+    if {$twin eq $master} {
+        puts $window_report "  $leaf: its [llength $names] port registers are $sides, and it is $master already"
+        continue
+    }
+    replace_cell [get_cells $leaf] $twin
+    dict set window_swaps $leaf $master
+    puts "eco: port window, leaf $leaf of [llength $names] port registers, $sides, to $twin"
+}
+
+if {[dict size $window_swaps]} {
+    write_db $out_dir/5_eco_port.odb
+    set window_after [port_window_offsets 5_eco_port $out_dir/5_route.spef]
+    file delete $out_dir/5_eco_port.odb
+    dict for {leaf master} $window_swaps {
+        set names [dict get $window_leaves $leaf]
+        set before [leaf_worst $window_before $names]
+        set after [leaf_worst $window_after $names]
+        set slew [leaf_clock_slew $leaf]
+        if {$after < $before && $slew <= $eco_clock_slew} {
+            set verdict "kept"
+        } else {
+            replace_cell [get_cells $leaf] $master
+            set verdict "taken back"
+        }
+        set line [format "  %s: %s to %s, its %d port registers %.1f to %.1f ps at worst, clock pins %.1f ps at worst, %s" \
+            $leaf $master [get_property [get_lib_cells -of_objects [get_cells $leaf]] name] [llength $names] \
+            $before $after $slew $verdict]
+        puts $window_report $line
+        puts "eco: port window, [string trim $line]"
+        if {$verdict ne "kept"} { dict unset window_swaps $leaf }
+    }
+    window_table $window_report $window_after $eco_port_aim "port registers beyond the aim with every swap, before any is taken back"
+}
+puts $window_report "[dict size $window_swaps] leaves swapped"
+close $window_report
+
+# =============================================================================
 # Setup
 # =============================================================================
 
