@@ -30,9 +30,9 @@ are listed below.
    Die (um)            260.28 x 130.14      260.28 x 120.96      flow settings; runs 10 and 11
    Core inset (um)     1.08                 1.08                 flow settings
    Utilization         42.7% at floorplan   46.8% at floorplan   runs 08 and 11
-   Cell area (um2)     12,313.5 routed      12,179.5 routed      run 31
-   Placed cells        76,703               75,370               run 31
-   Sign-off            SIGNOFF FAIL (rtl,   SIGNOFF FAIL (rtl,   run 31, README
+   Cell area (um2)     12,313.5 routed      12,179.5 routed      run 32
+   Placed cells        76,703               75,370               run 32
+   Sign-off            SIGNOFF OPEN (rtl,   SIGNOFF OPEN (rtl,   run 32, README
                        a tool: row)         a tool: row)
    ==================  ===================  ===================  ==============================
 
@@ -103,13 +103,13 @@ as the functional ports that the tester drives and strobes.
 ``m_sym_ready``, ``s_axil_bready`` and ``s_axil_rready`` drive the load
 enables of their output registers directly, because a ready seen a cycle late
 would lose or repeat a transfer. Every output is driven by a register beside
-its pin. The sign-off skew at the port registers was 26.3 ps against a limit of
-62.5 ps in the base outline and 26.8 ps in the short outline (run 31). The
-specification's own window of 30 ps around the clock's mean is met at the
-slow and the fast corner in the base outline (worst -26.2 ps, a scan
-register at the slow corner), and in the short outline at the slow corner
-(worst -26.7 ps); at the fast corner the short outline misses it on one
-register, ``done_toggle``, at +31.8 ps (run 31).
+its pin. The sign-off skew at the port registers was at most 26.3 ps (slow
+corner) against a limit of 62.5 ps in the base outline and 27.4 ps (fast
+corner) in the short outline (run 32). The specification's own window of
+30 ps around the clock's mean is met at the slow and the fast corner in
+both outlines: worst -26.2 ps in the base and -26.7 ps in the short
+outline, scan registers at the slow corner, and +27.5 ps in the short
+outline at the fast corner, ``done_toggle`` (run 32).
 
 3. Clocks
 =========
@@ -127,17 +127,17 @@ block's insertion delay below.
    ===========================  ================  ================  ===========================
    Period in mode func          1.25 ns           2.5 ns            constraints
    Period in mode shift         10 ns             10 ns             constraints
-   Insertion, SS, base          391.3 ps          359.6 ps          run 31, extracted
-   Insertion, FF, base          227.3 ps          235.8 ps          run 31, extracted
-   Insertion, SS, short         376.2 ps          325.5 ps          run 31, extracted
-   Insertion, FF, short         217.4 ps          213.4 ps          run 31, extracted
+   Insertion, SS, base          391.3 ps          359.6 ps          run 32, extracted
+   Insertion, FF, base          227.3 ps          235.8 ps          run 32, extracted
+   Insertion, SS, short         376.2 ps          325.5 ps          run 32, extracted
+   Insertion, FF, short         217.4 ps          213.4 ps          run 32, extracted
    ===========================  ================  ================  ===========================
 
 Insertion is the mean arrival at the registers from the clock pin. The worst
 clock-pin slew at the typical corner was 47.97 ps in the base outline and
-44.07 ps in the short outline (run 31), against the specification's 60 ps.
+44.07 ps in the short outline (run 32), against the specification's 60 ps.
 In the base outline ``clk_cfg`` arrives 31.7 ps before ``clk_core`` at the
-slow corner and 8.5 ps after it at the fast corner (run 31). The top
+slow corner and 8.5 ps after it at the fast corner (run 32). The top
 balances its clock network against these figures of the outline it places.
 
 4. Resets
@@ -197,11 +197,11 @@ of the chip's budget. It covers the drop from the M8 crossings to the cells,
 and the drops of the levels add, so the top must hold its own drop down to the
 M8 straps within the chip's budget less 2%. The block's drop was 1.35% on
 ``VDD`` and 1.52% on ``VSS`` in the base outline and 1.63% on ``VDD`` and
-1.31% on ``VSS`` in the short outline (run 31; 2.11% on ``VSS`` in run 21,
+1.31% on ``VSS`` in the short outline (run 32; 2.11% on ``VSS`` in run 21,
 before its code-length SRAM moved onto a ``VSS`` strap),
 with 4 mW in each 64x256 macro, 2 mW in each 128x64
 macro and 0.5 mW in the 64x21 macro. Full-load power was 77.77 mW at the
-typical corner, 53.99 mW of it in the SRAMs (run 31). The SRAM part
+typical corner, 53.99 mW of it in the SRAMs (run 32). The SRAM part
 rests on the typical-only SRAM models and is an estimate.
 
 6. Scan
@@ -219,12 +219,12 @@ for each flop in it.
    ========================  ======================================  ================
    Figure                    Value                                   Source
    ========================  ======================================  ================
-   Chains                    16                                      run 31
-   Scan flops                15,574                                  run 31
-   Chains on clk_core        15, of 1,034 or 1,035 flops             run 31
-   Chains on clk_cfg         1, of 54 flops                          run 31
+   Chains                    16                                      run 32
+   Scan flops                15,574                                  run 32
+   Chains on clk_core        15, of 1,034 or 1,035 flops             run 32
+   Chains on clk_cfg         1, of 54 flops                          run 32
    Shift clock               both clocks at 10 ns, ``scan_en`` 1     constraints
-   Shift cycles to flush     1,099, the longest chain and 64 more    run 31
+   Shift cycles to flush     1,099, the longest chain and 64 more    run 32
    ========================  ======================================  ================
 
 After the clock tree the chains are reordered by clock leaf, which keeps each
@@ -272,8 +272,8 @@ Sign-off's ``rtl`` check fails it, as it fails the base, on a fault of the
 check (README, Tools), so the short outline is not signed off.
 The top's last ``VSS`` strap inside the short die lies at y = 102.6 um, and
 the floorplan centres the code-length SRAM on it: the drop on ``VSS`` went
-from 2.11% (run 21, SRAM near the north edge) to 1.31% (runs 25, 26, 30 and
-31).
+from 2.11% (run 21, SRAM near the north edge) to 1.31% (runs 25, 26 and 30
+to 32).
 
 8. Views
 ========
@@ -310,7 +310,7 @@ Each Liberty view is written in an OpenROAD session that loads its corner
 alone, since with several corners loaded the fast view would take the slow
 corner's clock-to-output and hide hold misses at the top. The block's own
 hold slack at FF is small (+3.07 ps in the base outline and +3.16 ps in the
-short outline, run 31), and a top that times
+short outline, run 32), and a top that times
 the block flat, with its own extraction and its own choice of the ports'
 reference registers, may read internal hold a few picoseconds worse than the
 block's sign-off did (not measured here): a top that does so should repair hold at its own level

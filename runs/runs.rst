@@ -155,4 +155,11 @@ under the run's number.
    31   00df413      short    signoff   +16.4      0         +3.2      0      0         FAIL: rtl (tool) and stale slew row; window FF
    31   673ecbc      base     3_global  .          .         .         .      .         CI passed, 26 min on 3 cores beside run 31
    31   d924f7b      base     3_global  .          .         .         .      .         CI passed, 24 min on 12 cores
+   32   working      short    6_final   +16.4      0         +3.2      0      0         Trial ECO on run 31's route: window FF 27.5
+   32   working      base     5_eco     +12.1      0         +0.6      .      .         Trial ECO on run 31's route: no swap, same odb
+   32   2db148d      base     3_global  .          .         .         .      .         CI passed, 27 min on 3 cores beside run 32
+   32   2db148d      base     6_final   +12.1      0         +3.1      0      0         ECO wrote run 31's database again
+   32   2db148d      base     signoff   +12.1      0         +3.1      0      0         SIGNOFF OPEN, rtl row; own checks but rtl_synth
+   32   2db148d      short    6_final   +16.4      0         +3.2      0      0         ECO: done_toggle's leaf to SLVT, 31.8 to 27.5
+   32   2db148d      short    signoff   +16.4      0         +3.2      0      0         SIGNOFF OPEN, rtl row; every own check passes
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

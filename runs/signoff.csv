@@ -32,7 +32,7 @@ gdeflate_frontend_short,exceptions,9
 gdeflate_frontend_short,hold_slack_ns,0.003159
 gdeflate_frontend_short,max_delays_ns,3.75
 gdeflate_frontend_short,period_ns,1.25
-gdeflate_frontend_short,power_mw,77.3615
+gdeflate_frontend_short,power_mw,77.3635
 gdeflate_frontend_short,setup_slack_ns,0.016412
 gdeflate_frontend_short,synth_cells,72534
 gdeflate_frontend_short,timed_endpoints,82304

@@ -14,62 +14,52 @@ outlines: the base outline (260.28 x 130.14 um) and the short outline
 
 ![Routed short outline](runs/figures/route_short.png)
 
-The pictures show the final databases of both outlines of run 31
-(`00df413`)
+The pictures show the final databases of both outlines of run 32
+(`2db148d`)
 (`scripts/layout_picture.tcl`, as `make picture PICTURE_STAGE=6_final`
 and `make picture-short` run it), by cell class: SRAM macros (dark), flops
 (green), logic (blue), buffers (orange), clock gates (magenta) and clock
-buffers.
+buffers. The base's final database is run 31's, which run 32 took over,
+and the short outline's picture came out byte-identical to run 31's: the
+one change, a leaf buffer's threshold flavour, does not show.
 
-## State at `00df413` (run 31)
+## State at `2db148d` (run 32)
 
-Run 31 (record `runs/31_release.rst`) built both outlines from `00df413`
+Run 32 (record `runs/32_release.rst`) built both outlines from `2db148d`
 with `make signoff THREADS=12 CPUS=0-11 SIGNOFF_JOBS=12
 SIGNOFF_RECORD=--record SIGNOFF_OUTLINE_JOBS=2` in a clean clone, on
-2026-12-27 and 28. Its RTL and tests are those of `ef4573b` (run 30); three
-layout scripts changed after run 30, each for one cause of a miss there (see
-Since release 1.0). The clone's `build/` held run 30's results, so each
-stage ran again only where its inputs' content had changed: synthesis and
-placement were taken over, and everything from the clock tree on ran again,
-the short outline from its floorplan.
+2026-12-28, from 05:50 to 07:59 UTC. Its RTL and tests are those of
+`ef4573b` (run 30). The clone's `build/` held run 31's results, so each
+stage ran again only where its inputs' content had changed. The stages
+that read `flow/lib/scan.tcl` ran again (the base's floorplan, global
+placement and tree, the short outline's tree) and wrote byte-identical
+global placement and tree databases, so placement, clock tree and routing
+were taken over and the run went on from the ECO, which gained the
+port-window step (see Since release 1.0). The base ECO changed nothing and
+wrote run 31's database again, so the base's final database is run 31's.
 
-- Base outline: `SIGNOFF FAIL` on the `rtl` check alone, 28 checks pass.
-  `rtl` passed run 30's routed netlist and fails run 31's on the 349
-  register next states and one SRAM input that it failed on the routed
-  netlists of runs 17 to 29, while `equiv` proves the netlist equal to the
-  synthesized one, whose function run 30's shared (see Tools). Its row
-  `gdeflate_frontend:rtl:*` is restored in `signoff/pending` with a `tool:`
-  reason, under which `signoff run --only rtl` reads `rtl` open (the full
-  run was not repeated with the row). Every own check passes but `make
-  check-rtl-synth` (the same `tool:` fault, row `rtl_synth`): the port
-  window at SS and FF (worst -26.2 ps at SS, on a scan register), the scan
-  shift, idle power, views, cell mix, and the flow's final table against
-  sign-off's (within 0.00 ps); every bad input failed as it must.
-- Short outline, laid out from the base's final netlist: `SIGNOFF FAIL`,
-  27 checks pass, `[frozen]` and `equiv` among them. `rtl` fails as on the
-  base, and its row `gdeflate_frontend_short:rtl:*` is restored with a
-  `tool:` reason. `clocks` fails only on run 30's row for the clock-pin
-  slew, under which nothing failed: the slew is 44.07 ps at TT against
-  60 ps (61.9 ps in run 30), and the row is removed. Sign-off was not run
-  again in full with the rows as they now stand; `signoff run --only
-  rtl,clocks` with them reads `clocks` passed (16 of 16 items) and `rtl`
-  open. Own checks: the scan shift passes through every chain (in the tree
-  stage the reorder ended chain 0 on `u_header_decoder.cl_length[4][0]` in
-  place of a register that samples `s_axis_tdata`); the port window passes at SS
-  (worst -26.7 ps) and misses at FF on one register, `done_toggle`, at
-  +31.8 ps, beyond release 1.0's one miss (+30.3 ps at FF); idle power, IR
-  sources, pins, floorplan, cell mix, views and the timing agreement
-  (within 0.00 ps) pass.
+- Base outline: `SIGNOFF OPEN`, 28 checks pass; the one open item is the
+  `rtl` check, under its `tool:` row `gdeflate_frontend:rtl:*` (see
+  Tools). Every own check passes but `make check-rtl-synth` (the same
+  `tool:` fault, row `rtl_synth`): the port window at SS and FF (worst
+  -26.2 ps at SS, on a scan register), the scan shift, idle power, views,
+  cell mix, and the flow's final table against sign-off's (within
+  0.00 ps); every bad input failed as it must.
+- Short outline, laid out from the base's final netlist: `SIGNOFF OPEN`,
+  28 checks pass, among them `clocks` (clock-pin slew 44.07 ps at TT),
+  `[frozen]` and `equiv`; the one open item is `rtl`, under its `tool:`
+  row `gdeflate_frontend_short:rtl:*`. Every own check passes: the port
+  window at SS (worst -26.7 ps) and at FF (worst +27.5 ps, `done_toggle`,
+  which read +31.8 ps in run 31), the scan shift through every chain, idle
+  power, IR sources, pins, floorplan, cell mix, views and the timing
+  agreement (within 0.00 ps).
 
-Neither outline is signed off at `00df413`. Both fail sign-off's `rtl`
-check, a `tool:` row on each, so neither can give `SIGNOFF PASS` at this
-netlist, and the short outline misses the own port window at FF by 1.8 ps.
-Release 1.0 (`7b9dfcc`) stays the latest release. After run 31, `38b63b9`
-removes a copy of the port registers' offset code from `flow/lib/scan.tcl`;
-the tree stage on run 31's base placement wrote a byte-identical database
-with it, and no other flow file changed. The run took 5 h 26 min
-(21:58 to 03:24 UTC): the base's GDS at 00:17, the short outline's at
-02:38.
+Neither outline gives `SIGNOFF PASS` at `2db148d`: both leave sign-off's
+`rtl` check open under a `tool:` row, a check whose verdict follows the
+netlist's structure and not its function (see Tools). Every other check of
+the sign-off command passes on both outlines, and every own check but
+`make check-rtl-synth`, the same `tool:` fault.
+Release 1.0 (`7b9dfcc`) stays the latest release.
 
 ## Release 1.0
 
@@ -134,7 +124,22 @@ RTL (`556d351`, tests in `1c03ba9`, laid out in run 30):
 - The bench checks all three in `test=reset_cfg`, `test=errors` and
   `test=blocks`; the new checks fail on release 1.0's RTL (record 30).
 
-Layout scripts after run 30 (`00df413`, laid out in run 31, record 31):
+ECO after run 31 (`2db148d`, laid out in run 32, record 32):
+
+- Port window on the routed parasitics (`flow/lib/eco.tcl`,
+  `flow/lib/port_window.tcl`): the ECO measures every port register
+  against its clock's mean at SS, TT and FF, one corner to a session, as
+  the own check does. A leaf buffer whose port registers lie more than
+  28 ps from the mean on one side takes the fastest threshold flavour if
+  they are late, the slowest if early (same footprint, so the extracted
+  parasitics stand), and goes back if its registers' worst offset does not
+  fall or its clock pins pass 65 ps at SS. Run 31's short outline missed
+  the window at FF on `done_toggle` (+31.8 ps), which the tree stage had
+  read at +20.7 ps on the placement estimate; in run 32 its leaf went to
+  SLVT and it read +27.5 ps. The base had no register beyond 28 ps.
+
+Layout scripts after run 30 (`00df413`, laid out in runs 31 and 32, records
+31 and 32):
 
 - Chain ends (`flow/lib/scan.tcl`): after the tree, each chain's end leaf
   is the one within 40 um of its port's side nearest the clock's mean at
@@ -156,8 +161,8 @@ Layout scripts after run 30 (`00df413`, laid out in run 31, record 31):
   left four such registers at 61.9 ps at TT against 60 ps.
 
 Layout scripts, all but the last in run 28 (`8f7b875`), all in runs 29
-(`ff99f6c`), 30 (`ef4573b`) and 31 (`00df413`), and on the base outline
-through sign-off in runs 28 to 31 (records 27 to 31):
+(`ff99f6c`), 30 (`ef4573b`), 31 (`00df413`) and 32 (`2db148d`), and on the
+base outline through sign-off in runs 28 to 32 (records 27 to 32):
 
 - Port leaves (`flow/lib/port_leaves.tcl`): at the tree stage of both
   outlines, after the chain reorder, port registers more than 25 ps from
@@ -199,33 +204,36 @@ through sign-off in runs 28 to 31 (records 27 to 31):
 ## Targets and results
 
 The table compares the specification's targets with what was measured, for
-each outline, in run 31 at `00df413` (record 31). The Runs column names the
-run of each outline's figure.
+each outline, in run 32 at `2db148d` (record 32). Run 32 took over the
+placement, clock tree and routing of run 31 (and the base's placement of
+run 30), so those rows name the run that made them; every sign-off and own
+check figure was measured again in run 32. The Runs column names the run
+of each outline's figure.
 
 | Target (specification) | Base outline | Short outline | Runs |
 |---|---|---|---|
-| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +95.5 ps, TNS 0 (run 30's placement, taken over by run 31) | +48.2 ps, TNS 0 | 30, 31 |
+| 800 MHz: placed slow-corner WNS at least -62 ps (5% of 1.25 ns), with scan, clock gates, 5% derates, 30 ps uncertainty | +95.5 ps, TNS 0 (run 30's placement, taken over by runs 31 and 32) | +48.2 ps, TNS 0 | 30, 31 |
 | 800 MHz after global routing and repair | setup +17.2 ps on the platform's wire values, hold +7.7 ps on the scaled ones | setup +13.9 ps, hold +8.0 ps | 31, 31 |
-| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +12.1 ps at SS in `func` (+3.1 before the ECO); hold +12.53 ps at SS, +10.49 ps at TT, +3.07 ps at FF; passes | setup +16.4 ps at SS in `func` (+6.9 before the ECO); hold +9.99 ps at SS, +9.22 ps at TT, +3.16 ps at FF; passes | 31, 31 |
-| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 31, 31 |
-| About 50,000 placed cells (an estimate), at most 100,000 | 76,703 placed; 72,534 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03, `726c287`) | 75,370 placed, from the base's netlist | 31, 31 |
-| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 31, 31 |
-| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,313.5 um2 of cells, 46.3% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,179.5 um2 of cells, 50.2% of the core less macros | 31, 31 |
+| 800 MHz routed and extracted, signed off in modes `func` and `shift` at SS, TT and FF | setup +12.1 ps at SS in `func` (+3.1 before the ECO); hold +12.53 ps at SS, +10.49 ps at TT, +3.07 ps at FF; passes | setup +16.4 ps at SS in `func` (+6.9 before the ECO); hold +10.09 ps at SS, +9.68 ps at TT, +3.16 ps at FF; passes | 32, 32 |
+| Throughput `bench_symbols_per_cycle` at least 7.9 | 7.9983 (`tile_symbols_per_cycle` 6.163, with header, build and copy time) | the same netlist | 32, 32 |
+| About 50,000 placed cells (an estimate), at most 100,000 | 76,703 placed; 72,534 synthesized at `SLOTS = 8`; 52,051 at `SLOTS = 4` (run 03, `726c287`) | 75,370 placed, from the base's netlist | 32, 32 |
+| 12 SRAM macros | 12 (2 queue, 8 decode tables, build table, code lengths) | 12, placed again | 32, 32 |
+| Die area goal, utilization 43% at RTL freeze | 260.28 x 130.14 um, 33,872.8 um2 (goal at most 33,873 passes); 12,313.5 um2 of cells, 46.3% of the core less macros | 260.28 x 120.96 um, 31,483.5 um2 (its goal at most 31,484 passes); 12,179.5 um2 of cells, 50.2% of the core less macros | 32, 32 |
 | Short outline: 7% of the height off the north edge | | 260.28 x 120.96 um; north pins moved down in order (9.180 um), the others in place | 31 |
-| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 31, 31 |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 31, 31 |
-| SLVT share at most 32% | 4.1% | 4.3% | 31, 31 |
-| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after three checks (8, 6 and 3 nets routed again) | 0 violations after 8 passes, no overflow; ECO routes clean after two checks (4 nets routed again, then none) | 31, 31 |
-| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.35% on VDD, 1.52% on VSS | 1.63% on VDD, 1.31% on VSS | 31, 31 |
-| Idle power at most 15% of full-load standard-cell power | 9.3%: 2.209 mW of 23.784 mW in the standard cells (77.77 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.7%: 2.023 mW of 23.384 mW in the standard cells (77.36 mW in all at full load) | 31, 31 |
-| Clock-pin slew at most 60 ps at TT; port skew | 47.97 ps; sign-off port skew 26.3 ps at SS against 62.5 ps; mean insertion 391.3 ps (`clk_core`) and 359.6 ps (`clk_cfg`) at SS | 44.07 ps; sign-off port skew 26.8 ps at SS against 62.5 ps; mean insertion 376.2 ps (`clk_core`) and 325.5 ps (`clk_cfg`) at SS | 31, 31 |
-| Slew at most 0.32 ns at SS | worst 0.3137 ns at SS | worst 0.2935 ns at SS | 31, 31 |
-| Port registers within 30 ps of their clock's mean (own check) | passes: worst -26.2 ps at SS (a scan register), +22.4 ps at FF | misses at FF on one register, `done_toggle` at +31.8 ps (release 1.0: `beat_high_plus[12]` at +30.3 ps); passes at SS, worst -26.7 ps | 31, 31 |
-| Scan: every chain shifts without loss | 16 chains, 15,574 flops, pass | 16 chains, 15,574 flops, pass | 31, 31 |
-| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 31, 31 |
-| The short outline keeps the base's logic and pin order (`[frozen]`) | | pass (no change of logic or pin order); `equiv` passes | 31 |
-| The routed netlist matches the RTL (signoff `rtl`) | fails on 349 register next states and one SRAM input, a `tool:` row (see Tools); `make check-rtl-synth` fails the same way | fails as on the base, a `tool:` row | 31, 31 |
-| Sign-off verdict | `SIGNOFF FAIL` on `rtl` alone: 28 checks pass; under the restored `tool:` row `signoff run --only rtl` reads `rtl` open | `SIGNOFF FAIL`: 27 checks pass; `rtl` fails (`tool:` row) and `clocks` fails only on run 30's slew row, now removed | 31, 31 |
+| Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 32, 32 |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 32, 32 |
+| SLVT share at most 32% | 4.1% | 4.3% | 32, 32 |
+| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after three checks (8, 6 and 3 nets routed again) | 0 violations after 8 passes, no overflow; ECO routes clean after two checks (4 nets routed again, then none), in run 32 as in run 31 | 31, 32 |
+| Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.35% on VDD, 1.52% on VSS | 1.63% on VDD, 1.31% on VSS | 32, 32 |
+| Idle power at most 15% of full-load standard-cell power | 9.3%: 2.209 mW of 23.784 mW in the standard cells (77.77 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.7%: 2.025 mW of 23.386 mW in the standard cells (77.36 mW in all at full load) | 32, 32 |
+| Clock-pin slew at most 60 ps at TT; port skew | 47.97 ps; sign-off port skew 26.3 ps at SS against 62.5 ps; mean insertion 391.3 ps (`clk_core`) and 359.6 ps (`clk_cfg`) at SS | 44.07 ps; sign-off port skew 26.8 ps at SS against 62.5 ps; mean insertion 376.2 ps (`clk_core`) and 325.5 ps (`clk_cfg`) at SS | 32, 32 |
+| Slew at most 0.32 ns at SS | worst 0.3137 ns at SS | worst 0.2935 ns at SS | 32, 32 |
+| Port registers within 30 ps of their clock's mean (own check) | passes: worst -26.2 ps at SS (a scan register), +22.4 ps at FF | passes: worst -26.7 ps at SS (a scan register), +27.5 ps at FF (`done_toggle`, +31.8 ps in run 31 before the ECO's port-window step) | 32, 32 |
+| Scan: every chain shifts without loss | 16 chains, 15,574 flops, pass | 16 chains, 15,574 flops, pass | 32, 32 |
+| DRC, LVS (traced), equivalence to the synthesized netlist, crossings, gate-level runs, capacitance, constant outputs and unread inputs with reasons | pass (the kit has no antenna rules and no LVS deck) | pass | 32, 32 |
+| The short outline keeps the base's logic and pin order (`[frozen]`) | | pass (no change of logic or pin order); `equiv` passes | 32 |
+| The routed netlist matches the RTL (signoff `rtl`) | fails on 349 register next states and one SRAM input, a `tool:` row (see Tools); `make check-rtl-synth` fails the same way | fails as on the base, a `tool:` row | 32, 32 |
+| Sign-off verdict | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | `SIGNOFF OPEN`: 28 checks pass, `rtl` open under its `tool:` row | 32, 32 |
 
 
 ## Status
@@ -236,24 +244,23 @@ Closed:
   generated cases.
 - The full RTL at `SLOTS = 8`, changed after release 1.0 at `556d351` (see
   Since release 1.0). The cell estimate of about 50,000 is missed at 76,703
-  placed cells (run 31); `SLOTS = 4` would come nearer, but it halves the
+  placed cells (runs 31 and 32); `SLOTS = 4` would come nearer, but it halves the
   throughput below the goal of 7.9 symbols a cycle.
 - The bench, coverage, mutants, the four-state reset check and the reset
   tests, in CI.
-- The base outline (run 31): every check of the sign-off command but
+- The base outline (run 32, on run 31's layout): every check of the sign-off command but
   `rtl` (a `tool:` row, under Open); setup and hold in both modes at every
   corner, slew, routing, DRC, LVS, IR drop, clocks, power, the die-area
   goal, SLVT share and utilization; and every own check but `make
   check-rtl-synth`, among them the port window at SS and FF and the scan
   shift, with the flow's final table equal to sign-off's.
-- The short outline, from the base's final netlist (run 31): every check
-  of the sign-off command but `rtl` (a `tool:` row) and `clocks`, which
-  failed only on a stale row, now removed; among them the
-  clock-pin slew (44.07 ps at TT), `[frozen]` logic and pin order, `equiv`,
-  hold at every corner, IR drop, routing, slew and the die-area goal; and
-  every own check but the port window at FF, among them the scan shift
-  through every chain, idle power, IR sources, pins, floorplan, views,
-  cell mix and the timing agreement.
+- The short outline, from the base's final netlist (run 32): every check
+  of the sign-off command but `rtl` (a `tool:` row), among them `clocks`
+  with the clock-pin slew (44.07 ps at TT), `[frozen]` logic and pin
+  order, `equiv`, hold at every corner, IR drop, routing, slew and the
+  die-area goal; and every own check, among them the port window at SS and
+  FF, the scan shift through every chain, idle power, IR sources, pins,
+  floorplan, views, cell mix and the timing agreement.
 - Release 1.0 (`7b9dfcc`): both outlines built and signed off in one `make
   signoff` from a clean checkout (run 26).
 - Hand-off views of both outlines, each Liberty model from a session of one
@@ -265,38 +272,38 @@ Closed:
   check's marker reader (`make check-eco-markers-bad`, in `make test`).
 
 Open:
-- Sign-off's `rtl` check fails the routed netlists of both outlines of run
-  31 (rows `gdeflate_frontend:rtl:*` and `gdeflate_frontend_short:rtl:*`,
-  `tool:`) and, as in run 30, the synthesized netlist (`make
-  check-rtl-synth`, row `rtl_synth`, `tool:`), on 349 register next states
-  and one SRAM input, while it passed run 30's routed netlists and `equiv`
-  proves every one of these netlists equal to the synthesized one (15,587
-  of 15,587 register next states). Its verdict follows the netlist's
-  structure, not its function (see Tools). So neither outline gives
-  `SIGNOFF PASS` at `00df413`; under the rows, `signoff run --only rtl`
-  reads `rtl` open on each outline.
-- The port window of the short outline at FF (row `clock_port_window`):
-  `done_toggle` at +31.8 ps against 30 ps. The tree stage read it at
-  +15.7 ps at SS and +20.7 ps at FF on the placement estimate, inside the
-  port leaves' aim of 25 ps, so it kept its leaf
-  (`clknet_leaf_3_clk_core_regs`); extraction put it 11 ps later against
-  the mean at FF. The aim leaves 5 ps to the window for what the estimate
-  misses, and here that was not enough; nothing measures the window again
-  on extracted parasitics before sign-off. SS passes (worst -26.7 ps), and
-  the base passes at both corners (record 31).
+- Sign-off's `rtl` check fails the routed netlists of both outlines of
+  runs 31 and 32 (rows `gdeflate_frontend:rtl:*` and
+  `gdeflate_frontend_short:rtl:*`, `tool:`) and, as in runs 30 and 31, the
+  synthesized netlist (`make check-rtl-synth`, row `rtl_synth`, `tool:`),
+  on 349 register next states and one SRAM input, while it passed run 30's
+  routed netlists and `equiv` proves every one of these netlists equal to
+  the synthesized one (15,587 of 15,587 register next states). Its verdict
+  follows the netlist's structure, not its function (see Tools). So
+  neither outline gives `SIGNOFF PASS` at `2db148d`; with the rows, both
+  read `SIGNOFF OPEN` with `rtl` the one open item (run 32).
+- The ECO's port-window step has acted once, on the short outline of run
+  32, on the late side (a leaf to SLVT). Its early side (a leaf to RVT)
+  and its take-back have not run on a design; a leaf with port registers
+  beyond 28 ps on both sides is left as it is; and a leaf already in the
+  flavour that it would take has no further remedy. Of the tree stage's
+  aims, the window at extraction depends on this step where the estimate
+  misses by more than the 5 ps between the aim and the window.
 - The ECO's clock buffer for far clock pins was exercised only in the trial
   on run 30's short route (worst clock-pin slew at TT 61.88 to 48.93 ps):
-  neither outline of run 31 had a pin over 65 ps at SS (60.9 and 53.7 ps).
-- The ECO's guards are judged on six ECOs: run 28's short one (trial B),
-  the base's of runs 29 to 31 and the short outline's of runs 30 and 31. An
-  obstruction on M3 or above could still cover a via of pin access, though
-  none did there; markers on M2 route both nets again and can come back
-  when one of them is later routed alone (trial B, check 5).
+  no outline of runs 31 and 32 had a pin over 65 ps at SS (60.9 and
+  53.7 ps).
+- The ECO's guards are judged on seven ECOs: run 28's short one (trial B),
+  the base's of runs 29 to 31 (run 32's wrote run 31's database again) and
+  the short outline's of runs 30 to 32. An obstruction on M3 or above
+  could still cover a via of pin access, though none did there; markers on
+  M2 route both nets again and can come back when one of them is later
+  routed alone (trial B, check 5).
 - The ECO's estimate of a second or third delay cell is not exercised: every
-  endpoint of runs 28 to 31 took one cell.
+  endpoint of runs 28 to 32 took one cell.
 - Slew misses that the estimate at global routing does not see are still
-  left to the ECO stage: run 31's base ECO added 2 slew buffers (nets of 55
-  and 25 pins), run 30's 3. The estimate at global routing read pins over
+  left to the ECO stage: the base ECO of runs 31 and 32 added 2 slew
+  buffers (nets of 55 and 25 pins), run 30's 3. The estimate at global routing read pins over
   240 ps up to 1.244 times short of extraction in run 28
   (`scripts/slew_error.tcl`); a 21% margin (record 27, trial C) still left
   32 pins of a 109-pin net for the ECO, so the margin stays at 10%.
@@ -335,10 +342,10 @@ tied to its own flop and passed with one moved (run 17). In run 30 it passed
 the routed netlists of both outlines and failed the synthesized one on the
 same items, naming five registers of the RTL without a partner
 (`header_error_code[2:0]`, `step_fault_code[2]`, `literal_total[8]`). In
-run 31, whose chains are ordered otherwise, it fails the base's routed
-netlist on the same items again, and the synthesized one as before, at
-sign-off 1.6d, while `equiv` proves each routed netlist equal
-to the one synthesized netlist. `make check-rtl-synth` runs the check on the
+run 31, whose chains are ordered otherwise, it fails the routed netlists
+of both outlines on the same items again, and the synthesized one as
+before, at sign-off 1.6d, and so again in run 32, while `equiv` proves each
+routed netlist equal to the one synthesized netlist. `make check-rtl-synth` runs the check on the
 synthesized netlist, linked unplaced, and `make check-rtl-synth-bad` changes
 one gate and must fail. The failing checks stand open in `signoff/pending`
 with reasons that start with `tool:`, and `equiv` with the gate-level runs
@@ -354,7 +361,7 @@ of the final netlist stand in for them.
 | `make place THREADS=8` | Synthesis, floorplan with scan, placement and timing repair of the base outline |
 | `make tree cts route eco finish gds` | Clock tree, repair, routing with repair at global routing, the ECO on the routed database (threshold swaps, then hold delay cells routed in incrementally), fill, GDS |
 | `make short-cts short-gds` | The short outline from the base's final netlist: floorplan at 260.28 x 120.96 um, placement, tree, routing, ECO and GDS |
-| `make signoff` | Builds both outlines to GDS from a clean checkout and signs them off, one after the other: `signoff run` in full, the idle window's power, the views and the own checks with their bad inputs. `SIGNOFF_OUTLINES=base` leaves the short outline out; `SIGNOFF_OUTLINE_JOBS=2` lays the short outline out during the base's sign-off and own checks (run 22: the short's router peaked at 32.0 GB beside them on the 47 GB machine; in run 19 a third job beside them got it killed); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. Outside CI: at twelve threads the base took 1 h 40 to 2 h 4 min to GDS and 20 min of `signoff run`, the short outline's layout about 2 h (runs 19 to 28; run 26: 1 h 53 min to the base's GDS, 2 h 4 min for the short layout, 4 h 28 min for the whole `make signoff`; run 28: 1 h 55 min to the base's GDS, the short layout stopped in its ECO after 2 h 37 min; run 30: 1 h 46 min from placement to the base's GDS, 1 h 46 min for the short layout, 4 h 2 min in all from its restart after placement; run 31: 2 h 19 min from its start to the base's GDS, synthesis and placement taken over by their stamps), with up to 32.8 GB in detailed routing |
+| `make signoff` | Builds both outlines to GDS from a clean checkout and signs them off, one after the other: `signoff run` in full, the idle window's power, the views and the own checks with their bad inputs. `SIGNOFF_OUTLINES=base` leaves the short outline out; `SIGNOFF_OUTLINE_JOBS=2` lays the short outline out during the base's sign-off and own checks (run 22: the short's router peaked at 32.0 GB beside them on the 47 GB machine; in run 19 a third job beside them got it killed); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. Outside CI: at twelve threads the base took 1 h 40 to 2 h 4 min to GDS and 20 min of `signoff run`, the short outline's layout about 2 h (runs 19 to 28; run 26: 1 h 53 min to the base's GDS, 2 h 4 min for the short layout, 4 h 28 min for the whole `make signoff`; run 28: 1 h 55 min to the base's GDS, the short layout stopped in its ECO after 2 h 37 min; run 30: 1 h 46 min from placement to the base's GDS, 1 h 46 min for the short layout, 4 h 2 min in all from its restart after placement; run 31: 2 h 19 min from its start to the base's GDS, synthesis and placement taken over by their stamps; run 32, from the ECO on with the rest taken over: 2 h 8 min in all), with up to 32.8 GB in detailed routing |
 | `make signoff-short` | The short outline's sign-off (`signoff/gdeflate_frontend_short.toml`, with its `[frozen]` table against the base's final netlist) and own checks |
 | `make views OUTLINE=base\|short` | Hand-off views of an outline's final database in `build/flow/OUTLINE/views/`: GDS, netlist, SPEF at each corner, the SDC of modes `func` and `shift`, the abstract LEF, Liberty models at SS, TT and FF (a session each), and the pin file; `make views-short` calls it for the short outline |
 | `make check-views check-views-bad` | Reads the views back and compares their pins and arcs; the bad target damages copies (a LEF pin, a fast-corner arc, a typical arc without its related pin, a fast model with slow delays) and passes only if the check fails on each; `make check-views-short` does both for the short outline |
