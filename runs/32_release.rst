@@ -73,6 +73,17 @@ with a copy of ``5_route.odb``):
    (then flow/lib/finish.tcl, and scripts/clock_skew.tcl with FLOW_CHECK_ODB=$S/6_final.odb
     and FLOW_CHECK_CORNER=slow|fast)
 
+A third trial, after the run, exercised the step's other branches: the
+same ECO on a copy of run 31's base route and its SPEF, with
+``eco_port_aim`` set to 20 ps in a scratch copy of ``eco.tcl`` that ends
+after the step (and skips the extraction, whose SPEF was copied in). Of 191
+port registers beyond 20 ps, the step took ten late leaves to SLVT, three
+early leaves (one ``u_table_builder`` register each, -26.2 to -18.6 ps at
+worst) to RVT, and left ``clkbuf_leaf_12__068536_``, already in SLVT, as it
+was; all 13 swaps were kept, and 18 registers of that leaf stayed beyond
+20 ps (at most +22.0 ps). No swap was taken back, so that branch has not
+run.
+
 Before the step was written, two scratch sessions on run 31's short route
 (its ``5_route.odb`` and ``5_route.spef``, one corner each) read
 ``done_toggle`` at +31.8 ps at FF and +26.1 ps at SS, and with its leaf in
@@ -254,10 +265,11 @@ check passes on both outlines.
 - Neither outline gives ``SIGNOFF PASS``: ``rtl`` stays open under the
   ``tool:`` rows of both outlines and fails the synthesized netlist (row
   ``rtl_synth``), section 6.
-- The ECO's port-window step acted once, on the late side. Its early side
-  (a leaf to RVT) and its take-back did not run; a leaf with port
-  registers beyond the aim on both sides is left as it is, and a leaf that
-  already has the flavour it would take has no further remedy.
+- The ECO's port-window step acted once in a run, on the late side. Its
+  early side (a leaf to RVT) ran only in the trial with a 20 ps aim
+  (section 2), and its take-back has not run. A leaf with port registers
+  beyond the aim on both sides is left as it is, and a leaf that already
+  has the flavour it would take has no further remedy.
 - The ECO's clock buffer step was exercised only in the trial on run 30's
   short route; no outline of runs 31 and 32 needed one.
 - The base ECO adds 2 slew buffers; the estimate at global routing still

@@ -282,13 +282,14 @@ Open:
   follows the netlist's structure, not its function (see Tools). So
   neither outline gives `SIGNOFF PASS` at `2db148d`; with the rows, both
   read `SIGNOFF OPEN` with `rtl` the one open item (run 32).
-- The ECO's port-window step has acted once, on the short outline of run
-  32, on the late side (a leaf to SLVT). Its early side (a leaf to RVT)
-  and its take-back have not run on a design; a leaf with port registers
-  beyond 28 ps on both sides is left as it is; and a leaf already in the
-  flavour that it would take has no further remedy. Of the tree stage's
-  aims, the window at extraction depends on this step where the estimate
-  misses by more than the 5 ps between the aim and the window.
+- The ECO's port-window step has acted once in a run, on the short
+  outline of run 32, on the late side (a leaf to SLVT). Its early side (a
+  leaf to RVT) ran only in a trial with the aim at 20 ps on run 31's base
+  route (record 32), and its take-back has not run; a leaf with port
+  registers beyond 28 ps on both sides is left as it is; and a leaf already
+  in the flavour that it would take has no further remedy. Where the tree
+  stage's estimate misses by more than the 5 ps between its aim and the
+  window, the window at extraction rests on this step alone.
 - The ECO's clock buffer for far clock pins was exercised only in the trial
   on run 30's short route (worst clock-pin slew at TT 61.88 to 48.93 ps):
   no outline of runs 31 and 32 had a pin over 65 ps at SS (60.9 and
