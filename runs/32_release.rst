@@ -81,8 +81,9 @@ port registers beyond 20 ps, the step took ten late leaves to SLVT, three
 early leaves (one ``u_table_builder`` register each, -26.2 to -18.6 ps at
 worst) to RVT, and left ``clkbuf_leaf_12__068536_``, already in SLVT, as it
 was; all 13 swaps were kept, and 18 registers of that leaf stayed beyond
-20 ps (at most +22.0 ps). No swap was taken back, so that branch has not
-run.
+20 ps (at most +22.0 ps). The same with a 12 ps aim on a copy of run 31's
+short route took 29 port registers beyond the aim to 11 with 21 swaps,
+all kept. No swap was taken back in either, so that branch has not run.
 
 Before the step was written, two scratch sessions on run 31's short route
 (its ``5_route.odb`` and ``5_route.spef``, one corner each) read
@@ -266,7 +267,7 @@ check passes on both outlines.
   ``tool:`` rows of both outlines and fails the synthesized netlist (row
   ``rtl_synth``), section 6.
 - The ECO's port-window step acted once in a run, on the late side. Its
-  early side (a leaf to RVT) ran only in the trial with a 20 ps aim
+  early side (a leaf to RVT) ran only in the trials with 20 and 12 ps aims
   (section 2), and its take-back has not run. A leaf with port registers
   beyond the aim on both sides is left as it is, and a leaf that already
   has the flavour it would take has no further remedy.

@@ -163,4 +163,5 @@ under the run's number.
    32   2db148d      short    6_final   +16.4      0         +3.2      0      0         ECO: done_toggle's leaf to SLVT, 31.8 to 27.5
    32   2db148d      short    signoff   +16.4      0         +3.2      0      0         SIGNOFF OPEN, rtl row; every own check passes
    32   working      base     5_eco     .          .         .         .      .         Trial, aim 20 ps: 10 leaves SLVT, 3 RVT, kept
+   32   working      short    5_eco     .          .         .         .      .         Trial, aim 12 ps: 21 swaps kept, 29 to 11 out
    ===  ===========  =======  ========  =========  ========  ========  =====  ========  ==========================================

@@ -284,8 +284,8 @@ Open:
   read `SIGNOFF OPEN` with `rtl` the one open item (run 32).
 - The ECO's port-window step has acted once in a run, on the short
   outline of run 32, on the late side (a leaf to SLVT). Its early side (a
-  leaf to RVT) ran only in a trial with the aim at 20 ps on run 31's base
-  route (record 32), and its take-back has not run; a leaf with port
+  leaf to RVT) ran only in trials with the aim at 20 and 12 ps on run 31's
+  routes (record 32), and its take-back has not run; a leaf with port
   registers beyond 28 ps on both sides is left as it is; and a leaf already
   in the flavour that it would take has no further remedy. Where the tree
   stage's estimate misses by more than the 5 ps between its aim and the
