@@ -76,7 +76,8 @@ with a copy of ``5_route.odb``):
 A third trial, after the run, exercised the step's other branches: the
 same ECO on a copy of run 31's base route and its SPEF, with
 ``eco_port_aim`` set to 20 ps in a scratch copy of ``eco.tcl`` that ends
-after the step (and skips the extraction, whose SPEF was copied in). Of 191
+after the step (and skips the extraction, whose SPEF was copied in), at six
+threads. Of 191
 port registers beyond 20 ps, the step took ten late leaves to SLVT, three
 early leaves (one ``u_table_builder`` register each, -26.2 to -18.6 ps at
 worst) to RVT, and left ``clkbuf_leaf_12__068536_``, already in SLVT, as it
@@ -107,7 +108,8 @@ run's own ``--record`` renews.
 global placement and tree stages and the short outline's tree stage read,
 so those ran again. The base's global placement (05:50 to 06:06) and tree
 (to 06:16) and the short outline's tree (06:35 to 06:52) wrote databases
-byte-identical to run 31's, so placement, the clock tree stage and routing
+byte-identical to run 31's (the content stamps of the stages after them
+did not change), so placement, the clock tree stage and routing
 were taken over on both outlines, and each ran again from the ECO, whose
 inputs had changed.
 
