@@ -223,7 +223,7 @@ of each outline's figure.
 | Coverage at least 90% of lines and branches | 99.65% of lines, 99.60% of branches | the same RTL | 32, 32 |
 | Mutants: 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | the same RTL | 32, 32 |
 | SLVT share at most 32% | 4.1% | 4.3% | 32, 32 |
-| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after three checks (8, 6 and 3 nets routed again) | 0 violations after 8 passes, no overflow; ECO routes clean after two checks (4 nets routed again, then none), in run 32 as in run 31 | 31, 32 |
+| Detailed routing without violations, no overflow | 0 violations after 7 passes, no overflow; ECO routes clean after three checks (8, 6 and 3 nets routed again) | 0 violations after 8 passes, no overflow; ECO routes clean after two checks (4 nets routed again, then none), in run 32 as in run 31 | 31 (ECO 32), 31 (ECO 32) |
 | Static IR drop at most 2%, sources at the top's M8 straps (21.6 um pitch) | 1.35% on VDD, 1.52% on VSS | 1.63% on VDD, 1.31% on VSS | 32, 32 |
 | Idle power at most 15% of full-load standard-cell power | 9.3%: 2.209 mW of 23.784 mW in the standard cells (77.77 mW in all at full load, 53.99 mW of it in the SRAMs, an estimate on their typical-only views) | 8.7%: 2.025 mW of 23.386 mW in the standard cells (77.36 mW in all at full load) | 32, 32 |
 | Clock-pin slew at most 60 ps at TT; port skew | 47.97 ps; sign-off port skew 26.3 ps at SS against 62.5 ps; mean insertion 391.3 ps (`clk_core`) and 359.6 ps (`clk_cfg`) at SS | 44.07 ps; sign-off port skew 26.8 ps at SS against 62.5 ps; mean insertion 376.2 ps (`clk_core`) and 325.5 ps (`clk_cfg`) at SS | 32, 32 |
